@@ -1,0 +1,638 @@
+==========================
+Douzaine-WPM specification
+==========================
+
+Douzaine-WPM is the write-pull and completion matcher of a CXL Type-2 accelerator.
+The write-back engine passes in D2H write requests that it has already issued to the host, each as a tracker index with a 64-byte line, 64 byte enables and a poison bit.
+The block stores the line, matches every H2D response to the entry that its CQID names, sends the line on the D2H data channel when the host pulls it, and returns one completion for each request once it has every response it needs and its data has left.
+The accelerator carries two copies, one for each x16 CXL port.
+
+The block is implemented flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with about 50,000 placed cells and ten SRAM macros.
+It takes one line in and sends one line out every cycle (64 GB/s) when the write and the pull of a cycle fall in different banks.
+The ports, their timing and the registers are specified in the interface specification of this repository.
+
+Structure
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Function
+   * - ``wpm_top``
+     - Top level, flat, with the parameter ``ENTRIES`` (512 planned, 384 to 512 accepted).
+   * - ``wpm_write_port``
+     - Takes one line a cycle into a two-entry skid buffer, writes it into its bank and allocates the entry in the cycle of the SRAM write.
+   * - ``wpm_rsp_decode``
+     - Takes two H2D headers a cycle, checks them and registers the decoded responses, with the CQID in replicated flops that each drive at most 64 entries.
+   * - ``wpm_tracker``
+     - Holds ``ENTRIES`` entries of state in flops, written by four ports each cycle (allocate, lane 0, lane 1, pull), with a snooped bit per entry and a two-bit age.
+   * - ``wpm_line_buffer``
+     - Two banks, each of four ``wpm_sram_256x128`` for data and one ``wpm_sram_256x64`` for byte enables, with the read data registered beside the macro and the bank mux in the following cycle.
+   * - ``wpm_pull_sched``
+     - The pull table, bank arbitration, SRAM read issue against D2H credits, bogus and poison, and the D2H output queue.
+   * - ``wpm_completion``
+     - The completion queue (up to four pushes and one pop a cycle) and the ``cmp_*`` output stage.
+   * - ``wpm_regs``
+     - The ``reg_clk`` side of the register handshake and the core-side registers.
+   * - ``wpm_sram_256x128``, ``wpm_sram_256x64``, ``wpm_clock_gate``, ``wpm_sync``, ``wpm_reset_sync``
+     - Wrappers, the only modules that name kit cells or macros.
+
+Events leave the tracker through an AND-OR reduction over the entries for each port, not through a read mux.
+Every entry computes its next state from all four ports at once, so an entry that is named by both registered responses of one cycle resolves in that cycle.
+
+Tracker entry
+=============
+
+Each entry holds the fields below.
+A core reset clears every field and sets ``gen`` to 1, so the first use of every index has ``wr_gen`` = 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Field
+     - Meaning
+   * - allocated
+     - The line is stored in the line buffer. It is set in the cycle of the SRAM write, so allocated also means stored.
+   * - gen
+     - Generation of the current or last use of the index, taken from ``wr_gen``.
+   * - go
+     - GO has arrived, alone or in a combined response.
+   * - pulled
+     - A pull has been pushed into the pull table.
+   * - sent
+     - The pull has been issued, and the beat is committed.
+   * - dropped
+     - GO_WritePull_Drop has arrived, and no beat will be sent.
+   * - ext_need
+     - The completion waits for ExtCmp (set by Fast_GO_WritePull).
+   * - ext_done
+     - ExtCmp has arrived.
+   * - snooped
+     - A snoop report has taken the line.
+   * - poison
+     - ``wr_poison`` of the stored line.
+   * - err
+     - The request will complete with ERROR status.
+   * - age, timed_out
+     - Two-bit saturating age and the timeout flag.
+
+An entry is active when any of allocated, go, pulled, dropped, ext_done or snooped is set.
+
+Responses
+=========
+
+Each lane of ``h2d_header`` carries one response.
+The opcode decides which entry bits it sets, and the block acts on the seven opcodes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Opcode
+     - Bits set
+     - Pull table
+   * - WritePull
+     - pulled
+     - push {CQID, UQID}
+   * - GO
+     - go, and err when the cache state is Error
+     - none
+   * - GO_WritePull
+     - go, pulled
+     - push
+   * - Fast_GO_WritePull
+     - go, pulled, ext_need
+     - push
+   * - GO_ERR_WritePull
+     - go, pulled, err
+     - push
+   * - GO_WritePull_Drop
+     - go, dropped
+     - none, and no beat is ever sent
+   * - ExtCmp
+     - ext_done
+     - none
+
+A GO with any cache state other than Error counts as a good GO.
+GO_ERR_WritePull and a GO in the Error state still send the data and give an ERROR completion.
+
+A response is applied whether the entry is allocated or free.
+A free entry records early responses in its bits, and the allocation merges them, so a response that arrives before, in or after the allocation cycle gives the same final state.
+
+A response is a protocol error when its opcode is none of the seven, when its CQID is at or above ``ENTRIES`` (range), or when it would set a bit that is already set (repeat).
+The repeat cases are a GO-carrying response with go set, a pull-carrying response with pulled or dropped set, GO_WritePull_Drop with pulled set, and ExtCmp with ext_done set.
+A response that repeats in any part is rejected whole.
+A protocol error changes no entry and pushes nothing, and it is logged and counted.
+
+Lane 0 is applied first in a cycle, and lane 1 is checked against the entry as lane 0 leaves it.
+GO on lane 0 with WritePull on lane 1 for one CQID therefore both apply in that cycle, and GO on both lanes makes lane 1 a repeat error.
+Where both lanes push a pull in one cycle, lane 0's pull is the older.
+
+ExtCmp for a request that was not answered with Fast_GO_WritePull cannot be told from an early ExtCmp, because the block learns of ext_need only from the opcode.
+It is a host error whose outcome is not specified, and the testbench does not send it.
+
+Allocation
+==========
+
+A write request is accepted into the write skid buffer, arbitrates for its bank (bank = ``wr_index[0]``) in the next cycle and is written at row ``wr_index[8:1]`` in the cycle after.
+In that cycle the allocate port sets allocated, loads gen from ``wr_gen`` and poison from ``wr_poison``, and keeps every early bit.
+The allocation proceeds even when ``wr_gen`` equals the entry's gen, which is an error of the write-back engine with an outcome that is not specified and not tested.
+A write whose ``wr_index`` is at or above ``ENTRIES`` is outside the protocol (possible only with ``ENTRIES`` below 512), and its outcome is not specified.
+
+Pull table
+==========
+
+The pull table holds 32 pulls, each with its index, UQID, a ready bit and a drain flag, in arrival order.
+A pull is ready when it is pushed if its entry is allocated or is allocated in that cycle.
+Otherwise it becomes ready when the allocate port writes its index, which every table entry compares.
+Each cycle the oldest ready pull whose bank is free, for which a D2H credit is free and for which a completion place can be reserved, is issued.
+A pull that waits for its line therefore never holds up the others.
+The table accepts two pushes a cycle and takes ``h2d_ready`` low before it can overflow.
+
+Pull table stall threshold (set from the RTL).
+
+Bank arbitration
+================
+
+In each arbitration cycle the head of the write skid buffer wants bank ``b_w`` and the ready pulls want their own banks.
+A pull in the other bank and the write both proceed.
+The write and a pull conflict when the oldest ready pull that could issue is in ``b_w`` and no ready pull is in the other bank.
+On a conflict a one-bit turn flag picks the winner and flips, so the write and the pulls alternate and neither starves.
+Which of them wins the first conflict after a reset is free.
+
+D2H credits and output stage
+============================
+
+A pull is issued only against a free D2H credit.
+The credit is held from the issue cycle I until the cycle after the beat transfers, when the registered ``d2h_ready`` shows it left, and it can be reused in that cycle.
+Without backpressure the beat is shown in cycle I + 4 and transfers there, so the credit returns in I + 5 and the loop is 5 cycles.
+The scheduler therefore has five credits and the D2H output queue five entries, so a stream of one line a cycle runs without a bubble, and a stall of ``d2h_ready`` for any number of cycles loses and repeats no beat, because nothing is issued that has no place to land.
+
+The output flops hold the head beat and the next beat.
+The ports show the next beat when a select flop says that the beat shown in the previous cycle was taken (``d2h_valid`` and ``d2h_ready`` registered, with a copy of the flop for each 128-bit slice), and the head beat otherwise, so the queue itself advances one cycle late.
+The completion output stage is built the same way.
+
+Beats leave in issue order.
+A beat carries the stored line and byte enables with ``d2h_uqid`` from the pull, ``d2h_poison`` from the entry, and ``d2h_bogus`` set when the beat is bogus (see Snoop reports).
+
+Completion
+==========
+
+An entry completes when it is allocated, go is set, sent or dropped is set, and ext_done is set wherever ext_need is.
+In that cycle it is freed (every field cleared except gen, which keeps the finished request's value) and exactly one completion {index, status} is pushed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - ``cmp_status``
+     - Name
+     - Condition, highest priority first
+   * - 3
+     - ERROR
+     - err is set. The data was still sent.
+   * - 2
+     - BOGUS
+     - The beat was sent with ``d2h_bogus`` = 1.
+   * - 1
+     - DROPPED
+     - GO_WritePull_Drop, and no beat was sent.
+   * - 0
+     - OK
+     - None of the above.
+
+Codes 4 to 7 are never produced, and DROPPED and BOGUS cannot both hold.
+
+Four ports can complete entries in one cycle.
+The pull port completes an entry in the cycle after its issue, when sent is set, lane 0 and lane 1 complete it with the last missing response, and the allocate port completes an entry that already has go and dropped when its line arrives (GO_WritePull_Drop ahead of the line).
+Where several ports complete one entry in the same cycle, one completion is pushed and the others are masked.
+Pushes of one cycle enter the queue in the order pull, lane 0, lane 1, allocate.
+A completion can be returned before the entry's beat has left the D2H port, because the beat is committed at issue and the row is no longer needed.
+The write-back engine can reuse an index from the cycle after its completion transfers.
+
+The completion queue takes up to four pushes and one pop a cycle and never overflows.
+A pull issue and a write arbitration each reserve a place, and each waits while no place can be reserved.
+``h2d_ready`` goes low while the free places not yet reserved are fewer than the responses that can still push, which are those in the H2D skid buffer and the decode register and those that can still transfer before the registered ``h2d_ready`` falls.
+When ``cmp_ready`` stays low the queue fills, ``h2d_ready`` falls, and pull issue and allocation stop, and nothing is lost.
+
+Completion queue depth (set from the RTL).
+
+Completion queue ``h2d_ready`` threshold (set from the RTL).
+
+Snoop reports and generations
+=============================
+
+The coherence engine reports on ``snp_*`` that a snoop took a line, with the index and the generation of the request it is about.
+The write-back engine toggles ``wr_gen`` at every use of an index, so a report can be told apart as belonging to the current, the finished or the next request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - Entry state when the report reaches it
+     - Report generation
+     - Effect
+   * - allocated, not sent
+     - equal to gen
+     - sets snooped
+   * - allocated
+     - not equal to gen
+     - ignored (late report for the previous request)
+   * - allocated and sent
+     - equal to gen
+     - ignored (too late for this beat)
+   * - free
+     - not equal to gen
+     - sets snooped, an early report for the next request that the allocation merges
+   * - free
+     - equal to gen
+     - ignored (late report for the finished request)
+
+A report for an index at or above ``ENTRIES`` is logged and counted with the cause snoop range.
+A snooped bit has no effect on a dropped entry, whose status stays DROPPED.
+
+Let S be the cycle in which a report transfers and I the cycle in which the entry's pull is issued.
+The report sets snooped at the end of S + 2, and the pull port reads snooped in I + 1, so the beat is bogus exactly when S is at most I − 2.
+A report in cycle I − 1 or later leaves the beat clean and the status unaffected, because the status follows the beat.
+With the line stored and no contention a WritePull accepted in cycle H is issued in H + 3, so a report accepted in H + 1 or earlier makes the beat bogus and one accepted in H + 2 or later does not.
+
+Timeouts
+========
+
+The register TIMEOUT gives a tick period T in core cycles, and T = 0 stops aging.
+On each tick the age of every active entry increments and saturates at 3.
+A sweep visits one entry a cycle, from index 0 to ``ENTRIES`` − 1 and round again.
+When it finds an entry with age 3 and timed_out clear, it acts as follows.
+
+* An allocated entry sets timed_out and is logged with allocated = 1 and counted. It stays allocated, so a late response never lands on a reused index, and it completes normally if its responses come later.
+* A free entry that holds early events only is cleared except for gen, its pull is removed from the pull table, and it is logged with allocated = 0 and counted. A removed pull sends nothing, and a line that arrives later is allocated fresh. If the allocate port or a lane names the entry in the same cycle, the sweep leaves it until its next pass.
+
+An entry times out between 2T and 3T + ``ENTRIES`` cycles after its first event unless it completes first.
+The lower bound is two full tick periods after an event just before a tick, and the upper bound is three periods plus one sweep.
+At the reset value T = 4096 and ``ENTRIES`` = 512 that is 8,192 to 12,800 cycles.
+
+Resets, enable and drain
+========================
+
+Both reset pins are active low and asynchronous at the pin, and ``wpm_reset_sync`` synchronizes each into its own domain through two flops.
+Every register uses a synchronous reset from those, because ASAP7 scan flops have no asynchronous reset.
+An asserted reset acts within 3 cycles of its domain's clock.
+No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect when it is applied alone
+   * - ``rst_n``
+     - Clears the tracker, the pull table, both queues, the line buffer control and the counters, and returns the logs, CTRL and TIMEOUT to their reset values. ``wr_ready``, ``snp_ready``, ``h2d_ready``, ``d2h_valid`` and ``cmp_valid`` are low during the reset and in the first cycle after it. SRAM contents are kept, and the tracker shows no line stored. The register handshake is not affected, and an access that arrives during the reset is performed and acknowledged after the reset ends.
+   * - ``reg_rst_n``
+     - Returns both halves of the register handshake to idle, with ``reg_ack`` low and ``reg_rdata`` 0. Core state and traffic run on.
+
+The core half of the register handshake (the request synchronizer, the acknowledge flop and the read data holding register) takes ``reg_rst_n`` synchronized into ``core_clk`` and never ``rst_n``, so a core reset never cuts a handshake phase short.
+
+Cycles from the rise of ``rst_n`` until ``h2d_ready`` and ``snp_ready`` are high, at most (set from the RTL).
+
+After a core reset CTRL.ENABLE is 0 and the block drains, because requests that were outstanding at the reset may still be answered by the host.
+While ENABLE is 0 the block behaves as follows.
+
+* ``wr_ready`` is low.
+* ``snp_ready`` is high, and reports are discarded.
+* H2D responses are accepted. Each that carries a pull is answered with one beat that carries its UQID, with ``d2h_bogus`` = 1, ``d2h_poison`` = 1 and zero data and byte enables. Other responses are discarded.
+* The tracker is not changed and no completion is pushed. Every drained response increments DRAIN_COUNT.
+* The opcode and range checks still log and count errors.
+
+Software sets ENABLE once the host has answered every request that was outstanding at the reset, which it can judge from DRAIN_COUNT, and only then can the write-back engine reuse indexes.
+Writing 0 to ENABLE does nothing, and only a core reset clears it.
+A pull pushed in drain mode keeps its drain flag when ENABLE is set while it waits.
+
+Register map
+============
+
+The register port carries 32-bit registers at byte addresses 0x000 to 0x02C: the identifier, CTRL (enable), TIMEOUT, STATUS, the error and timeout logs and six counters (errors, timeouts, lines, beats, completions and drained responses).
+Every register but the handshake itself lies in the core domain.
+The interface specification gives each register's address, fields, access and reset value, and the handshake.
+
+Pipeline
+========
+
+With the line stored and no contention, counting the cycle H in which the WritePull header is accepted, a pull runs as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Work
+   * - H
+     - Header transfers into the H2D skid buffer.
+   * - H + 1
+     - Decode, and the decoded response is registered with the CQID in replicated flops.
+   * - H + 2
+     - Tracker update, and the pull is pushed (ready if the entry is allocated, or is allocated in this cycle).
+   * - H + 3
+     - The oldest ready pull wins its bank, a D2H credit and a completion place, and the SRAM address and enable are registered.
+   * - H + 4
+     - SRAM access from the registered address. The pull port sets sent and reads snooped and poison.
+   * - H + 5
+     - SRAM data registered beside the macro.
+   * - H + 6
+     - Bank mux, and the D2H output queue is loaded at the end of the cycle.
+   * - H + 7
+     - ``d2h_valid`` high with the line.
+
+The latency from WritePull acceptance to ``d2h_valid`` is 7 cycles, which is the specification's limit.
+The spare cycle of the first plan is used for the register ahead of the SRAM address, because that path runs up to about 250 um from the pull scheduler to the farthest SRAM.
+The bank-mux select and the read-register enables follow the issue by fixed delays and travel as registered copies on each side of the control region, at no cost in cycles.
+Bank conflicts, a missing credit or a full completion queue add cycles.
+
+A write accepted in cycle W arbitrates in W + 1 and is written and allocated in W + 2.
+A pull whose entry is allocated at the end of W + 2 is ready in W + 3 and can issue then, so its read follows the write.
+
+Clocks and crossings
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 16 16 20 20
+
+   * - Clock
+     - Port
+     - ``func`` period
+     - ``shift`` period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``core_clk``
+     - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - 30 ps (func), 300 ps (shift)
+     - 10 ps
+   * - ``reg_clk``
+     - ``reg_clk``
+     - 4.0 ns
+     - 10 ns
+     - 120 ps (func), 300 ps (shift)
+     - 10 ps
+
+The two clocks are asynchronous in both modes.
+Setup uncertainty is 3% of each period, and hold is met at SS and FF.
+In ``shift`` both clock pins run at 100 MHz from the tester and ``scan_en`` is 1, and in ``func`` it is 0.
+The timing derates are 5% on cells and nets, early and late, and 10% on the SRAM instances, whose Liberty has a typical view only, so every SRAM timing figure is an estimate.
+
+The register port uses a four-phase request and acknowledge handshake.
+The registered ``reg_req`` is synchronized into ``core_clk`` by two flops, and the address, write flag and write data are sampled by the core side only once the synchronized request is seen, since the requester holds them stable.
+The core performs the access once and raises its acknowledge, which two ``reg_clk`` flops synchronize.
+The crossings are the request, the held address and data, the acknowledge, the read data and the register reset into ``core_clk``.
+Each is bounded by ``set_max_delay -ignore_clock_latency`` of one ``core_clk`` period (1.0 ns) with ``set_false_path -hold``, never by a clock group.
+
+Scan and clock gating
+=====================
+
+Full scan uses SDFH flops, which are swapped in after the floorplan and stitched by location after global placement into 16 chains.
+Chains 0 to 14 hold the ``core_clk`` flops and chain 15 the ``reg_clk`` flops, each chain lies in one clock domain, and no chain ends on the first stage of a synchronizer.
+The core flops are spread evenly over chains 0 to 14.
+SDFH has only a QN output, so a chain inverts at every flop, and ``scan_out`` shows ``scan_in`` delayed by the chain's length and inverted when that length is odd.
+
+Clock gates are ICG cells behind ``wpm_clock_gate``, with the test enable tied to ``scan_en`` so that every gated clock runs in shift.
+They gate the SRAM read registers, the D2H output queue, the write buffer and each group of tracker entries.
+
+Floorplan
+=========
+
+The outline is a 5:1 rectangle whose area is the synthesized cell area with scan flops plus the macro area, divided by the starting utilization of 48%.
+It is fixed at RTL freeze and then joins the specification's limits.
+The trial figures below rest on about 8,000 um² of synthesized cells, which is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Quantity
+     - Derivation
+   * - Macro area
+     - 8 × 16.72 × 84.0 + 2 × 16.72 × 42.0 = 11,235.8 + 1,404.5 = 12,640 um²
+   * - Core area (estimate)
+     - (8,000 + 12,640) / 0.48 = 43,000 um²
+   * - Height and width
+     - √(43,000 / 5) = 92.7 um, rounded to 93 um, and 5 × 92.7 = 463.7 um, rounded to 464 um
+   * - Slice width
+     - 2 × 16.72 + 20 = 53.44 um
+   * - Macro row
+     - 5 × 53.44 = 267.2 um
+   * - Control region width
+     - 464 − 15 − 267.2 = 181.8 um, with a 15 um register column at the west end
+
+The core fills the die, and the grid needs no ring because M8 and M9 cover the whole block.
+The signal macros are fakeram_256x128 (16.72 × 84.0 um) and fakeram_256x64 (16.72 × 42.0 um), with pins on one long edge in M4 and obstructions on M1 to M4.
+They stand upright, flush with the south core edge, and form five slices (data 0 to 3 and byte enables).
+In each slice the bank 0 macro is mirrored (MY, pins east) and the bank 1 macro is not (R0, pins west), so both face a channel of 20 um between them.
+The channel holds that slice's write data fanout, the read registers, the bank mux, the D2H output flops and the hold buffers of the SRAM inputs.
+Slices abut back to back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Region (west to east)
+     - x (um)
+     - Contents
+   * - Register column
+     - 0 to 15
+     - ``wpm_regs`` beside the west pins. It is 15 um wide so that its rows beside the slice 0 macro are long enough for well taps.
+   * - Slice 0, slice 1
+     - 15.0 to 121.88
+     - Data 0 and data 1
+   * - Control region
+     - 121.88 to 303.68
+     - Tracker in the middle, response decode and the pull scheduler toward the south pins, write port control and completion toward the north pins
+   * - Slice 2, slice 3, byte enables
+     - 303.68 to 464.0
+     - Data 2, data 3 and the byte enable slice
+
+These x positions are trial figures that follow the trial outline.
+The farthest SRAM pins (slice 0 bank 0 at x = 31.72 um and the byte enable slice bank 1 at x = 447.28 um) lie 415.6 um apart, so any scheduler position is at least 208 um in x from one of them and about 250 um in routing.
+Cross-block control is budgeted at 250 um.
+A band of 9 um above the macro row (93 − 84) is blocked for placement and kept for routing.
+Above the byte enable macros, which are 42 um tall, the band starts at 42 um and the space above it holds cells.
+
+Each slice's write data or byte enable pins lie on the north edge above its channel, and its D2H data or byte enable pins on the south edge below it, so each 128-bit bus runs straight through its channel.
+Pins on the north and south edges use M5, and pins on the west and east edges use M4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 14
+
+   * - Edge
+     - Pins
+     - Count
+   * - North
+     - ``wr_data`` and ``wr_byte_en`` over their channels (4 × 128 + 64), and over the control region ``wr_valid``, ``wr_ready``, ``wr_index``, ``wr_gen``, ``wr_poison``, ``cmp_*``, ``snp_*``, ``clk`` and ``rst_n`` (41)
+     - 617
+   * - South
+     - ``d2h_data`` and ``d2h_byte_en`` under their channels (4 × 128 + 64), and under the control region ``h2d_*`` (67) with ``d2h_valid``, ``d2h_ready``, ``d2h_uqid``, ``d2h_bogus`` and ``d2h_poison`` (16)
+     - 659
+   * - West
+     - ``reg_*`` including ``reg_clk`` and ``reg_rst_n``
+     - 81
+   * - East
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 33
+
+Power grid and bumps
+====================
+
+The limit is 3% static drop per rail at 1.25 times the power of the peak workload.
+Drop is linear in load current, so the limit is 3% / 1.25 = 2.4% at the workload's own power, which is what sign-off judges.
+Sign-off uses the corner's supply, the ASAP7 typical 0.7 V, so the budget is 0.024 × 0.7 V = 16.8 mV on each rail.
+
+The peak workload is the testbench's sustained drain with random lines and byte enables, which accesses both banks every cycle.
+Every SRAM then counts once a cycle, at the requirements' 4 mW per 256x128 and 2.5 mW per 256x64, which gives 8 × 4 + 2 × 2.5 = 37 mW.
+The cells are estimated at 28 mW, so the block draws about 65 mW and 65 / 0.7 = 92.9 mA (estimates).
+Sign-off adds the difference between the requirements' SRAM figure and the Liberty figure to each macro, and where the Liberty figure is higher it stands alone.
+
+Bumps lie on a 50 um grid whose first point is at (25, 25) um from the die's lower-left corner, with VDD where the column and row numbers add to an even number and VSS elsewhere.
+On the 464 × 93 um die that gives nine columns (x = 25 to 425 um) and two rows (y = 25 and 75 um), so 18 bumps and nine a rail, about 92.9 / 9 = 10.3 mA each (estimate).
+Every column holds one bump of each rail, and each bump serves its column's band of the die for its rail.
+At uniform current density a band of 50 um draws 92.9 × 50 / 464 = 10.0 mA, and the east band (400 to 464 um) draws 92.9 × 64 / 464 = 12.8 mA (estimates).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 18 18 18
+
+   * - Column
+     - x (um)
+     - Bump at y = 25 um
+     - Bump at y = 75 um
+     - Band (um)
+     - Current per bump (estimate)
+   * - 0
+     - 25
+     - VDD
+     - VSS
+     - 0 to 50
+     - 10.0 mA
+   * - 1
+     - 75
+     - VSS
+     - VDD
+     - 50 to 100
+     - 10.0 mA
+   * - 2
+     - 125
+     - VDD
+     - VSS
+     - 100 to 150
+     - 10.0 mA
+   * - 3
+     - 175
+     - VSS
+     - VDD
+     - 150 to 200
+     - 10.0 mA
+   * - 4
+     - 225
+     - VDD
+     - VSS
+     - 200 to 250
+     - 10.0 mA
+   * - 5
+     - 275
+     - VSS
+     - VDD
+     - 250 to 300
+     - 10.0 mA
+   * - 6
+     - 325
+     - VDD
+     - VSS
+     - 300 to 350
+     - 10.0 mA
+   * - 7
+     - 375
+     - VSS
+     - VDD
+     - 350 to 400
+     - 10.0 mA
+   * - 8
+     - 425
+     - VDD
+     - VSS
+     - 400 to 464
+     - 12.8 mA
+
+The grid is built in the layers below.
+M8 and M9 carry no signals and take the lateral current, M5 and M6 stay narrow where the buses run (the channels, the control region and the register column), and wide straps are used only over the macro bodies, which the buses do not cross.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 39 39
+
+   * - Layer
+     - Direction
+     - Cell regions
+     - Over macro bodies
+   * - M9
+     - vertical
+     - 2.0 um straps with 1.0 um gaps, VDD and VSS alternating, so each net repeats every 6.0 um
+     - same
+   * - M8
+     - horizontal
+     - as M9
+     - same
+   * - M7
+     - vertical
+     - via stacks only
+     - via stacks only
+   * - M6
+     - horizontal
+     - 0.288 um straps, each net every 10.8 um
+     - 0.544 um straps, each net every 5.4 um, leaving tracks for the bank controls along the macro row
+   * - M5
+     - vertical
+     - 0.12 um straps, each net every 10.8 um
+     - 0.984 um straps, each net every 5.4 um, tied to the SRAM M4 rails
+   * - M1, M2
+     - horizontal
+     - 0.018 um followpins on every row boundary
+     - none
+
+Each bump is fed at points on every strap of its own net under its pad, not at one point.
+The pad footprint is taken as 20 × 20 um, which holds three M8 and three M9 straps of each net.
+Via stacks from M8 to M5 stand at every crossing of M8 with an M5 strap of the same net, with at least two cuts per level in the cell regions and four over the macros.
+
+The budget is split per layer as follows.
+The drop estimates use the sheet and via resistances that sign-off applies to ASAP7 (M1 1.268, M2 0.832, M5 0.463, M6 0.380, M7 to M9 0.401 ohm per square, V1 to V3 17.2, V4 and V5 11.8, V6 and V7 8.2 and V8 6.3 ohm per cut), and every one of them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Part
+     - Budget
+     - Estimate and arithmetic
+   * - Bump feed and M9
+     - 3.5 mV
+     - About 2 mV, half of the M8 and M9 mesh figure below.
+   * - M8
+     - 3.5 mV
+     - About 2 mV. Each net fills a third of M8 and of M9, so each layer has 0.401 × 3 = 1.2 ohm per square in its direction. A bump spreading into that sheet from its 20 um footprint (equivalent radius 11.3 um) drops I × 1.2 / 2π × (ln(R / 11.3) − 0.5). For the east bump (12.8 mA, farthest point R = 60 um) that is 2.45 mV × 1.17 = 2.9 mV over both layers, and the strip's open edges raise it to about 4 mV.
+   * - V8 to V5 stacks, M5 and M6
+     - 4.0 mV
+     - About 3.2 mV. The cells draw 28 / 0.7 = 40 mA over 28,100 um² of cell rows, 1.42 uA/um², taken at twice that locally. One stack of each net serves 6.0 × 10.8 = 64.8 um², so it carries 184 uA through (6.3 + 8.2 + 8.2 + 11.8) / 2 = 17.3 ohm. Over a 256x128 macro 42 stacks share 5.7 mA, 136 uA each through 8.6 ohm, which is 1.2 mV.
+   * - V4 to V1 and followpins
+     - 3.0 mV
+     - About 1.4 mV. A followpin pair (M1 at 70.4 and M2 at 46.2 ohm/um in parallel, 27.9 ohm/um) carries 2.84 uA/um² × 0.54 um = 1.53 uA/um and is fed at both ends 10.8 um apart, so it drops 1.53 uA/um × 27.9 ohm/um × 10.8² / 8 = 0.6 mV. The single-cut stack from M2 to M5 (17.2 + 17.2 + 11.8 = 46.2 ohm) carries 16.5 uA and drops 0.8 mV.
+   * - Margin
+     - 2.8 mV
+     - Held for the power estimate and its spread over the die.
+   * - Total
+     - 16.8 mV
+     - 2.4% of 0.7 V.
+
+The IR drop is estimated on the trial floorplan before the outline is frozen, and that run in runs/ replaces the estimates above.
+The project writes the bump file and the grid description from the outline, and an IR report at 1.25 times the load.
