@@ -1,0 +1,298 @@
+module wpm_regs (
+  input  wire        clk,
+  input  wire        core_reset,
+  input  wire        handshake_reset,
+
+  input  wire        reg_clk,
+  input  wire        reg_reset,
+  input  wire        reg_req,
+  output reg         reg_ack,
+  input  wire        reg_write,
+  input  wire [11:0] reg_addr,
+  input  wire [31:0] reg_wdata,
+  output reg  [31:0] reg_rdata,
+
+  output reg         ctrl_enable,
+  output reg  [23:0] timeout_period,
+
+  // protocol errors
+  input  wire [1:0]  lane_opcode_error,
+  input  wire [1:0]  lane_range_error,
+  input  wire        lane0_repeat,
+  input  wire        lane1_repeat,
+  input  wire [7:0]  lane_opcode,
+  input  wire [23:0] lane_cqid,
+  input  wire        snoop_range_error,
+  input  wire [8:0]  snoop_error_index,
+
+  // other events
+  input  wire        timeout_event,
+  input  wire        timeout_allocated,
+  input  wire [8:0]  timeout_index,
+  input  wire        line_event,
+  input  wire        beat_event,
+  input  wire        cmp_event,
+  input  wire [1:0]  lane_drained,
+
+  input  wire [5:0]  table_count,
+  input  wire [5:0]  completion_count
+);
+
+  localparam [31:0] ID_VALUE = 32'h5750_4D01;
+
+  // reg_clk side
+  reg         request;
+  reg         write_q;
+  reg  [11:0] addr_q;
+  reg  [24:0] wdata_q;
+  wire        ack_seen;
+  wire        unused_wdata = ^reg_wdata[30:24];
+  reg         ack_core;
+  reg  [31:0] rdata_core;
+
+  always @(posedge reg_clk) begin
+    if (reg_reset) begin
+      request   <= 1'b0;
+      write_q   <= 1'b0;
+      addr_q    <= 12'd0;
+      wdata_q   <= 25'd0;
+      reg_ack   <= 1'b0;
+      reg_rdata <= 32'd0;
+    end else begin
+      request <= reg_req;
+      write_q <= reg_write;
+      addr_q  <= reg_addr;
+      wdata_q <= {reg_wdata[31], reg_wdata[23:0]};
+      reg_ack <= ack_seen;
+      if (ack_seen & ~reg_ack) begin
+        reg_rdata <= rdata_core;
+      end
+    end
+  end
+
+  wpm_sync u_ack_sync (
+    .clk   (reg_clk),
+    .reset (reg_reset),
+    .d     (ack_core),
+    .q     (ack_seen)
+  );
+
+  // core side of the handshake, reset from the register domain
+  wire request_seen;
+
+  wpm_sync u_request_sync (
+    .clk   (clk),
+    .reset (handshake_reset),
+    .d     (request),
+    .q     (request_seen)
+  );
+
+  wire access = request_seen & ~ack_core & ~core_reset;
+  wire do_write = access & write_q;
+
+  always @(posedge clk) begin
+    if (handshake_reset) begin
+      ack_core <= 1'b0;
+    end else if (access) begin
+      ack_core <= 1'b1;
+    end else if (~request_seen) begin
+      ack_core <= 1'b0;
+    end
+  end
+
+  wire write_ctrl          = do_write & (addr_q == 12'h004);
+  wire write_timeout       = do_write & (addr_q == 12'h008);
+  wire clear_err_log       = do_write & (addr_q == 12'h010) & wdata_q[24];
+  wire clear_err_count     = do_write & (addr_q == 12'h014);
+  wire clear_timeout_log   = do_write & (addr_q == 12'h018) & wdata_q[24];
+  wire clear_timeout_count = do_write & (addr_q == 12'h01C);
+  wire clear_line_count    = do_write & (addr_q == 12'h020);
+  wire clear_beat_count    = do_write & (addr_q == 12'h024);
+  wire clear_cmp_count     = do_write & (addr_q == 12'h028);
+  wire clear_drain_count   = do_write & (addr_q == 12'h02C);
+
+  // error events, lane 0 ahead of lane 1 ahead of snoop reports
+  reg  [2:0]  error_valid;
+  reg  [5:0]  error_cause;
+  reg  [7:0]  error_opcode;
+  reg  [23:0] error_cqid;
+  reg  [8:0]  error_snoop_index;
+  reg         timeout_valid;
+  reg         timeout_was_allocated;
+  reg  [8:0]  timeout_at;
+  reg         line_valid;
+  reg         beat_valid;
+  reg         cmp_valid;
+  reg  [1:0]  drain_valid;
+
+  wire [1:0] lane_repeat = {lane1_repeat, lane0_repeat};
+  wire [1:0] lane_error  = lane_opcode_error | lane_range_error | lane_repeat;
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      error_valid   <= 3'd0;
+      timeout_valid <= 1'b0;
+      line_valid    <= 1'b0;
+      beat_valid    <= 1'b0;
+      cmp_valid     <= 1'b0;
+      drain_valid   <= 2'd0;
+    end else begin
+      error_valid   <= {snoop_range_error, lane_error};
+      timeout_valid <= timeout_event;
+      line_valid    <= line_event;
+      beat_valid    <= beat_event;
+      cmp_valid     <= cmp_event;
+      drain_valid   <= lane_drained;
+    end
+  end
+
+  always @(posedge clk) begin
+    error_cause[1:0]      <= lane_opcode_error[0] ? 2'd0 : (lane_range_error[0] ? 2'd1 : 2'd2);
+    error_cause[3:2]      <= lane_opcode_error[1] ? 2'd0 : (lane_range_error[1] ? 2'd1 : 2'd2);
+    error_cause[5:4]      <= 2'd3;
+    error_opcode          <= lane_opcode;
+    error_cqid            <= lane_cqid;
+    error_snoop_index     <= snoop_error_index;
+    timeout_was_allocated <= timeout_allocated;
+    timeout_at            <= timeout_index;
+  end
+
+  // error log
+  reg         err_log_valid;
+  reg         err_log_overflow;
+  reg  [1:0]  err_log_cause;
+  reg         err_log_lane;
+  reg  [3:0]  err_log_opcode;
+  reg  [11:0] err_log_cqid;
+  reg  [31:0] err_count;
+
+  wire       err_log_open = ~err_log_valid | clear_err_log;
+  wire [1:0] error_total  = {1'b0, error_valid[0]} + {1'b0, error_valid[1]} + {1'b0, error_valid[2]};
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      err_log_valid    <= 1'b0;
+      err_log_overflow <= 1'b0;
+      err_log_cause    <= 2'd0;
+      err_log_lane     <= 1'b0;
+      err_log_opcode   <= 4'd0;
+      err_log_cqid     <= 12'd0;
+      err_count        <= 32'd0;
+    end else begin
+      err_count <= (clear_err_count ? 32'd0 : err_count) + {30'd0, error_total};
+      if (err_log_open) begin
+        err_log_valid    <= |error_valid;
+        err_log_overflow <= error_total > 2'd1;
+        if (error_valid[0]) begin
+          err_log_cause  <= error_cause[1:0];
+          err_log_lane   <= 1'b0;
+          err_log_opcode <= error_opcode[3:0];
+          err_log_cqid   <= error_cqid[11:0];
+        end else if (error_valid[1]) begin
+          err_log_cause  <= error_cause[3:2];
+          err_log_lane   <= 1'b1;
+          err_log_opcode <= error_opcode[7:4];
+          err_log_cqid   <= error_cqid[23:12];
+        end else if (error_valid[2]) begin
+          err_log_cause  <= error_cause[5:4];
+          err_log_lane   <= 1'b0;
+          err_log_opcode <= 4'd0;
+          err_log_cqid   <= {3'd0, error_snoop_index};
+        end
+      end else if (|error_valid) begin
+        err_log_overflow <= 1'b1;
+      end
+    end
+  end
+
+  // timeout log
+  reg         timeout_log_valid;
+  reg         timeout_log_overflow;
+  reg         timeout_log_allocated;
+  reg  [8:0]  timeout_log_index;
+  reg  [31:0] timeout_count;
+
+  wire timeout_log_open = ~timeout_log_valid | clear_timeout_log;
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      timeout_log_valid     <= 1'b0;
+      timeout_log_overflow  <= 1'b0;
+      timeout_log_allocated <= 1'b0;
+      timeout_log_index     <= 9'd0;
+      timeout_count         <= 32'd0;
+    end else begin
+      timeout_count <= (clear_timeout_count ? 32'd0 : timeout_count) + {31'd0, timeout_valid};
+      if (timeout_log_open) begin
+        timeout_log_valid    <= timeout_valid;
+        timeout_log_overflow <= 1'b0;
+        if (timeout_valid) begin
+          timeout_log_allocated <= timeout_was_allocated;
+          timeout_log_index     <= timeout_at;
+        end
+      end else if (timeout_valid) begin
+        timeout_log_overflow <= 1'b1;
+      end
+    end
+  end
+
+  // counters and control
+  reg [31:0] line_count;
+  reg [31:0] beat_count;
+  reg [31:0] cmp_count;
+  reg [31:0] drain_count;
+
+  wire [1:0] drain_total = {1'b0, drain_valid[0]} + {1'b0, drain_valid[1]};
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      ctrl_enable    <= 1'b0;
+      timeout_period <= 24'h00_1000;
+      line_count     <= 32'd0;
+      beat_count     <= 32'd0;
+      cmp_count      <= 32'd0;
+      drain_count    <= 32'd0;
+    end else begin
+      if (write_ctrl & wdata_q[0]) begin
+        ctrl_enable <= 1'b1;
+      end
+      if (write_timeout) begin
+        timeout_period <= wdata_q[23:0];
+      end
+      line_count  <= (clear_line_count ? 32'd0 : line_count) + {31'd0, line_valid};
+      beat_count  <= (clear_beat_count ? 32'd0 : beat_count) + {31'd0, beat_valid};
+      cmp_count   <= (clear_cmp_count ? 32'd0 : cmp_count) + {31'd0, cmp_valid};
+      drain_count <= (clear_drain_count ? 32'd0 : drain_count) + {30'd0, drain_total};
+    end
+  end
+
+  // read data, held for the register clock side
+  reg [31:0] read_value;
+
+  always @(*) begin
+    case (addr_q)
+      12'h000: read_value = ID_VALUE;
+      12'h004: read_value = {31'd0, ctrl_enable};
+      12'h008: read_value = {8'd0, timeout_period};
+      12'h00C: read_value = {10'd0, completion_count, 2'd0, table_count, 7'd0, ctrl_enable};
+      12'h010: read_value = {err_log_valid, err_log_overflow, err_log_cause, err_log_lane, err_log_opcode, 11'd0, err_log_cqid};
+      12'h014: read_value = err_count;
+      12'h018: read_value = {timeout_log_valid, timeout_log_overflow, timeout_log_allocated, 20'd0, timeout_log_index};
+      12'h01C: read_value = timeout_count;
+      12'h020: read_value = line_count;
+      12'h024: read_value = beat_count;
+      12'h028: read_value = cmp_count;
+      12'h02C: read_value = drain_count;
+      default: read_value = 32'd0;
+    endcase
+  end
+
+  always @(posedge clk) begin
+    if (handshake_reset) begin
+      rdata_core <= 32'd0;
+    end else if (access & ~write_q) begin
+      rdata_core <= read_value;
+    end
+  end
+
+endmodule

@@ -1,0 +1,148 @@
+module wpm_write_port #(
+  parameter ENTRIES = 512,
+  parameter GROUPS  = 8
+) (
+  input  wire                  clk,
+  input  wire                  reset,
+  input  wire                  scan_en,
+  input  wire                  enable,
+
+  input  wire                  wr_valid,
+  output reg                   wr_ready,
+  input  wire [8:0]            wr_index,
+  input  wire                  wr_gen,
+  input  wire [511:0]          wr_data,
+  input  wire [63:0]           wr_byte_en,
+  input  wire                  wr_poison,
+
+  output wire                  write_want,
+  output wire                  write_bank,
+  output wire [7:0]            write_row,
+  output wire [511:0]          write_data,
+  output wire [63:0]           write_byte_en,
+  input  wire                  write_grant,
+
+  output reg                   alloc_valid,
+  output reg  [8:0]            alloc_index,
+  output reg  [GROUPS-1:0]     alloc_hit,
+  output reg  [8*GROUPS-1:0]   alloc_row,
+  output reg  [8*GROUPS-1:0]   alloc_col,
+  output reg  [GROUPS-1:0]     alloc_gen,
+  output reg  [GROUPS-1:0]     alloc_poison
+);
+
+  localparam integer LIMIT_VALUE = ENTRIES;
+  localparam [9:0] LIMIT = LIMIT_VALUE[9:0];
+
+  // two-entry skid buffer
+  reg         enable_q;
+  reg         write_ptr;
+  reg         read_ptr;
+  reg  [1:0]  count;
+
+  reg  [8:0]   slot0_index;
+  reg          slot0_gen;
+  reg          slot0_poison;
+  reg          slot0_in_range;
+  reg  [511:0] slot0_data;
+  reg  [63:0]  slot0_byte_en;
+  reg  [8:0]   slot1_index;
+  reg          slot1_gen;
+  reg          slot1_poison;
+  reg          slot1_in_range;
+  reg  [511:0] slot1_data;
+  reg  [63:0]  slot1_byte_en;
+
+  wire enqueue = wr_valid & wr_ready;
+  wire head_valid = count != 2'd0;
+
+  wire [8:0] head_index    = read_ptr ? slot1_index : slot0_index;
+  wire       head_gen      = read_ptr ? slot1_gen : slot0_gen;
+  wire       head_poison   = read_ptr ? slot1_poison : slot0_poison;
+  wire       head_in_range = read_ptr ? slot1_in_range : slot0_in_range;
+
+  // an index beyond the tracker is taken and dropped
+  wire dequeue = write_grant | (head_valid & ~head_in_range);
+
+  wire [1:0] count_next = count + {1'b0, enqueue} - {1'b0, dequeue};
+
+  wire slot0_clk;
+  wire slot1_clk;
+
+  wpm_clock_gate u_slot0_gate (
+    .clk     (clk),
+    .enable  (enqueue & ~write_ptr),
+    .scan_en (scan_en),
+    .gclk    (slot0_clk)
+  );
+
+  wpm_clock_gate u_slot1_gate (
+    .clk     (clk),
+    .enable  (enqueue & write_ptr),
+    .scan_en (scan_en),
+    .gclk    (slot1_clk)
+  );
+
+  always @(posedge slot0_clk) begin
+    slot0_index    <= wr_index;
+    slot0_gen      <= wr_gen;
+    slot0_poison   <= wr_poison;
+    slot0_in_range <= {1'b0, wr_index} < LIMIT;
+    slot0_data     <= wr_data;
+    slot0_byte_en  <= wr_byte_en;
+  end
+
+  always @(posedge slot1_clk) begin
+    slot1_index    <= wr_index;
+    slot1_gen      <= wr_gen;
+    slot1_poison   <= wr_poison;
+    slot1_in_range <= {1'b0, wr_index} < LIMIT;
+    slot1_data     <= wr_data;
+    slot1_byte_en  <= wr_byte_en;
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      enable_q  <= 1'b0;
+      write_ptr <= 1'b0;
+      read_ptr  <= 1'b0;
+      count     <= 2'd0;
+      wr_ready  <= 1'b0;
+    end else begin
+      enable_q  <= enable;
+      write_ptr <= write_ptr ^ enqueue;
+      read_ptr  <= read_ptr ^ dequeue;
+      count     <= count_next;
+      wr_ready  <= enable_q & (count_next != 2'd2);
+    end
+  end
+
+  // bank request from the head
+  assign write_want    = head_valid & head_in_range;
+  assign write_bank    = head_index[0];
+  assign write_row     = head_index[8:1];
+  assign write_data    = read_ptr ? slot1_data : slot0_data;
+  assign write_byte_en = read_ptr ? slot1_byte_en : slot0_byte_en;
+
+  // allocate in the cycle of the sram write
+  wire [GROUPS-1:0] head_group = {{(GROUPS-1){1'b0}}, 1'b1} << head_index[8:6];
+
+  always @(posedge clk) begin
+    if (reset) begin
+      alloc_valid <= 1'b0;
+      alloc_hit   <= {GROUPS{1'b0}};
+    end else begin
+      alloc_valid <= write_grant;
+      alloc_hit   <= head_group & {GROUPS{write_grant}};
+    end
+  end
+
+  always @(posedge clk) begin
+    alloc_index <= head_index;
+    alloc_row    <= {GROUPS{8'd1 << head_index[5:3]}};
+    alloc_col    <= {GROUPS{8'd1 << head_index[2:0]}};
+    alloc_gen    <= {GROUPS{head_gen}};
+    alloc_poison <= {GROUPS{head_poison}};
+  end
+
+endmodule
