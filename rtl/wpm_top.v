@@ -1,5 +1,5 @@
 module wpm_top #(
-  parameter ENTRIES = 512
+  parameter ENTRIES = 384
 ) (
   input  wire         clk,
   input  wire         rst_n,
