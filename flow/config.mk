@@ -1,0 +1,50 @@
+export PLATFORM        = asap7
+export DESIGN_NAME     = wpm_top
+export DESIGN_NICKNAME = wpm
+export DESIGN_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(DESIGN_DIR)/../build/syn/wpm_top.v
+export SDC_FILE            = $(DESIGN_DIR)/constraints/wpm.sdc
+export ASAP7_USE_VT        = LVT RVT SLVT
+
+# slow and fast corners, SRAM views in both
+export CORNER          = WC
+export CORNERS         = slow fast
+export SRAM_LEFS       = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export SRAM_LIBS       = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(SRAM_LEFS)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+
+# The platform sets this list after reading this file, so override it. DFFHQx4
+# has no scan twin, and SDF and ICG cells come only from scan and the RTL.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+export NUM_CORES           = 8
+export SKIP_REPORT_METRICS = 1
+
+# floorplan
+export PRE_FLOORPLAN_TCL   = $(DESIGN_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL  = $(DESIGN_DIR)/floorplan.tcl
+export IO_CONSTRAINTS      = $(DESIGN_DIR)/pins.tcl
+export PRE_MACRO_PLACE_TCL = $(DESIGN_DIR)/scan_swap.tcl
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 9
+export PDN_TCL             = $(DESIGN_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(DESIGN_DIR)/grid_check.tcl
+
+# routing layers: signals up to M7, M8 and M9 carry only the grid
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# placement
+export PLACE_DENSITY                     = 0.60
+export POST_GLOBAL_PLACE_TCL             = $(DESIGN_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL                   = $(DESIGN_DIR)/region_buffers.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(DESIGN_DIR)/place_finish.tcl
+
+# timing repair, in ps
+export HOLD_SLACK_MARGIN = 10
