@@ -1,0 +1,51 @@
+====
+Runs
+====
+
+One row for each run of the flow that decided something. Figures at the slow corner (SS,
+0.63 V, 100 C) unless stated; slack in ps; area is the standard-cell area without macros.
+Every figure that rests on the SRAMs' typical-only Liberty is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold (FF)
+     - Overflow
+     - DRC
+     - Cells
+     - Area um2
+   * - `synth-01 <synth-01.rst>`_
+     - 1ae8115
+     - synthesis
+     - +114 (no wires)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 62,266
+     - 8,694
+   * - `place-01 <place-01.rst>`_
+     - 1ae8115
+     - detailed placement
+     - +14.9 (ideal clocks)
+     - 0
+     - +0.7 (ideal clocks)
+     - 322 (global route estimate)
+     - not run
+     - 69,746
+     - 9,977
+   * - `ir-01 <ir-01.rst>`_
+     - 1ae8115
+     - IR estimate on place-01
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
