@@ -1,0 +1,35 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+BUILD := build
+
+include tools/tools.mk
+
+.PHONY: help model bench mutants early ci signoff
+
+help:
+	@echo "make bench            testbench runs as sign-off makes them (lock, design, bench)"
+	@echo "make mutants          mutant runs of the testbench"
+	@echo "make model            protocol and pipeline models (outside CI)"
+	@echo "make synth            synthesis and cell count"
+	@echo "make equivalence      synthesized netlist against the RTL"
+	@echo "make floorplan place  floorplan, power grid and placement"
+	@echo "make check-floorplan  placed design against the floorplan and scan targets"
+	@echo "make early            sign-off's early checks on the placed design"
+	@echo "make ci               what CI runs"
+	@echo "make signoff          full rebuild and sign-off"
+
+model:
+	$(MAKE) -C model
+
+bench:
+	signoff run signoff/wpm.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	signoff run signoff/wpm.toml --only mutants --out $(BUILD)/signoff/mutants
+
+early: place
+	signoff run signoff/wpm.toml --early $(BUILD)/pnr/place.def --out $(BUILD)/signoff/early
+
+ci:
+	bash .ci/checks
