@@ -65,8 +65,10 @@
       "+test=resets",
       "+test=cases",
       "+test=random +seed=1",
-      "+test=random +seed=2"
-    ]
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "tb/wpm_ref.sv",
