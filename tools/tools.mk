@@ -2,6 +2,9 @@
 # names only the generic targets below.
 include tools/synth.mk
 include tools/pnr.mk
+include tools/netlist.mk
+include tools/scan.mk
+include tools/targets.mk
 
 .PHONY: equivalence floorplan place cts route final check-floorplan picture bumps ir
 
