@@ -2,7 +2,7 @@ module wpm_completion (
   input  wire        clk,
   input  wire        reset,
 
-  // completions found by the tracker, in push order
+  // completions found by the tracker one cycle late, in push order, and each port's index of the tracker's cycle
   input  wire        pull_done,
   input  wire [1:0]  pull_status,
   input  wire [8:0]  pull_index,
@@ -20,6 +20,7 @@ module wpm_completion (
   input  wire        h2d_ready,
   output wire        lane_room,
   output reg         room,
+  output wire        room_next,
 
   output wire        cmp_valid,
   input  wire        cmp_ready,
@@ -34,8 +35,13 @@ module wpm_completion (
   localparam ITEM  = 11;
 
   // push registers
-  reg  [3:0]      push_valid;
+  reg  [35:0]       found_index;
+  reg  [3:0]        push_valid;
   reg  [4*ITEM-1:0] push_item;
+
+  always @(posedge clk) begin
+    found_index <= {alloc_index, lane1_index, lane0_index, pull_index};
+  end
 
   always @(posedge clk) begin
     if (reset) begin
@@ -46,29 +52,37 @@ module wpm_completion (
   end
 
   always @(posedge clk) begin
-    push_item <= {alloc_status, alloc_index, lane1_status, lane1_index, lane0_status, lane0_index, pull_status, pull_index};
+    push_item <= {alloc_status, found_index[27 +: 9], lane1_status, found_index[18 +: 9], lane0_status, found_index[9 +: 9], pull_status, found_index[0 +: 9]};
   end
 
-  // circular buffer
+  // circular buffer, the tail kept one-hot so that each entry finds its push without an adder
   reg  [ITEM*DEPTH-1:0] buffer;
   reg  [4:0]            head;
-  reg  [4:0]            tail;
+  reg  [DEPTH-1:0]      tail_select;
   reg  [5:0]            buffer_count;
 
-  wire [4:0] place0 = tail;
-  wire [4:0] place1 = tail + {4'd0, push_valid[0]};
-  wire [4:0] place2 = tail + {4'd0, push_valid[0]} + {4'd0, push_valid[1]};
-  wire [4:0] place3 = tail + {4'd0, push_valid[0]} + {4'd0, push_valid[1]} + {4'd0, push_valid[2]};
-  wire [2:0] pushes = {2'd0, push_valid[0]} + {2'd0, push_valid[1]} + {2'd0, push_valid[2]} + {2'd0, push_valid[3]};
+  wire [DEPTH-1:0] after1 = {tail_select[DEPTH-2:0], tail_select[DEPTH-1]};
+  wire [DEPTH-1:0] after2 = {tail_select[DEPTH-3:0], tail_select[DEPTH-1:DEPTH-2]};
+  wire [DEPTH-1:0] after3 = {tail_select[DEPTH-4:0], tail_select[DEPTH-1:DEPTH-3]};
+  wire [DEPTH-1:0] after4 = {tail_select[DEPTH-5:0], tail_select[DEPTH-1:DEPTH-4]};
+
+  wire [1:0] below2 = {1'b0, push_valid[0]} + {1'b0, push_valid[1]};
+  wire [1:0] below3 = below2 + {1'b0, push_valid[2]};
+  wire [2:0] pushes = {1'b0, below3} + {2'd0, push_valid[3]};
+
+  wire [DEPTH-1:0] place0 = tail_select;
+  wire [DEPTH-1:0] place1 = push_valid[0] ? after1 : tail_select;
+  wire [DEPTH-1:0] place2 = (below2 == 2'd2) ? after2 : ((below2 == 2'd1) ? after1 : tail_select);
+  wire [DEPTH-1:0] place3 = (below3 == 2'd3) ? after3 : ((below3 == 2'd2) ? after2 : ((below3 == 2'd1) ? after1 : tail_select));
 
   genvar j;
 
   generate
     for (j = 0; j < DEPTH; j = j + 1) begin : entry
-      wire write0 = push_valid[0] & (place0 == j);
-      wire write1 = push_valid[1] & (place1 == j);
-      wire write2 = push_valid[2] & (place2 == j);
-      wire write3 = push_valid[3] & (place3 == j);
+      wire write0 = push_valid[0] & place0[j];
+      wire write1 = push_valid[1] & place1[j];
+      wire write2 = push_valid[2] & place2[j];
+      wire write3 = push_valid[3] & place3[j];
 
       always @(posedge clk) begin
         if (write0 | write1 | write2 | write3) begin
@@ -97,13 +111,19 @@ module wpm_completion (
       out_valid    <= 2'b00;
       cmp_taken    <= 1'b0;
       head         <= 5'd0;
-      tail         <= 5'd0;
+      tail_select  <= {{(DEPTH-1){1'b0}}, 1'b1};
       buffer_count <= 6'd0;
     end else begin
       out_valid    <= {remain1 | fill1, remain0 | fill0};
       cmp_taken    <= cmp_valid & cmp_ready;
       head         <= head + {4'd0, fill};
-      tail         <= tail + {2'd0, pushes};
+      case (pushes)
+        3'd1:    tail_select <= after1;
+        3'd2:    tail_select <= after2;
+        3'd3:    tail_select <= after3;
+        3'd4:    tail_select <= after4;
+        default: tail_select <= tail_select;
+      endcase
       buffer_count <= buffer_count + {3'd0, pushes} - {5'd0, fill};
     end
   end
@@ -123,15 +143,17 @@ module wpm_completion (
   assign cmp_index  = cmp_taken ? out_item1[8:0] : out_item0[8:0];
   assign cmp_status = {1'b0, cmp_taken ? out_item1[10:9] : out_item0[10:9]};
 
-  // the thresholds leave room for twelve completions in flight behind the checks
+  // a response is written four cycles after its transfer and a pull or a write three cycles after its issue
+  // or grant, so 20 more completions, 22 with h2d_ready high, can follow a passing check into 32 places
   assign occupancy = buffer_count + {5'd0, out_valid[0]} + {5'd0, out_valid[1]};
-  assign lane_room = occupancy <= (h2d_ready ? 6'd14 : 6'd16);
+  assign lane_room = occupancy <= (h2d_ready ? 6'd10 : 6'd12);
+  assign room_next = occupancy <= (h2d_ready ? 6'd8 : 6'd10);
 
   always @(posedge clk) begin
     if (reset) begin
       room <= 1'b0;
     end else begin
-      room <= occupancy <= (h2d_ready ? 6'd12 : 6'd14);
+      room <= room_next;
     end
   end
 

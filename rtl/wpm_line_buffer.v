@@ -3,10 +3,10 @@ module wpm_line_buffer (
   input  wire         reset,
   input  wire         scan_en,
 
-  input  wire         write_want,
   input  wire         write_grant,
-  input  wire         write_bank,
-  input  wire [7:0]   write_row,
+  input  wire [4:0]   slice_want,
+  input  wire [4:0]   slice_bank,
+  input  wire [39:0]  slice_row,
   input  wire [511:0] write_data,
   input  wire [63:0]  write_byte_en,
 
@@ -22,16 +22,10 @@ module wpm_line_buffer (
   // slices 0 to 3 carry data, slice 4 the byte enables
   localparam SLICES = 5;
 
-  wire [1:0] bank_write;
   wire [1:0] bank_read;
 
-  assign bank_write[0] = write_grant & ~write_bank;
-  assign bank_write[1] = write_grant & write_bank;
-  assign bank_read[0]  = read_issue & ~read_bank;
-  assign bank_read[1]  = read_issue & read_bank;
-
-  wire [7:0] bank0_addr = bank_write[0] ? write_row : read_row;
-  wire [7:0] bank1_addr = bank_write[1] ? write_row : read_row;
+  assign bank_read[0] = read_issue & ~read_bank;
+  assign bank_read[1] = read_issue & read_bank;
 
   wire [575:0] slice_wdata = {write_byte_en, write_data};
   wire [575:0] slice_rdata;
@@ -41,6 +35,12 @@ module wpm_line_buffer (
   generate
     for (s = 0; s < SLICES; s = s + 1) begin : slice
       localparam WIDTH = (s == 4) ? 64 : 128;
+
+      wire [1:0] bank_write;
+      wire [7:0] write_row = slice_row[8*s +: 8];
+
+      assign bank_write[0] = write_grant & ~slice_bank[s];
+      assign bank_write[1] = write_grant & slice_bank[s];
 
       // sram controls, one copy per slice
       reg  [7:0]       addr0;
@@ -75,14 +75,14 @@ module wpm_line_buffer (
       end
 
       always @(posedge clk) begin
-        addr0 <= bank0_addr;
-        addr1 <= bank1_addr;
+        addr0 <= bank_write[0] ? write_row : read_row;
+        addr1 <= bank_write[1] ? write_row : read_row;
       end
 
       // loads the head line while it waits, so the late grant stays off the gate
       wpm_clock_gate u_wdata_gate (
         .clk     (clk),
-        .enable  (write_want),
+        .enable  (slice_want[s]),
         .scan_en (scan_en),
         .gclk    (wdata_clk)
       );

@@ -30,6 +30,7 @@ module wpm_pull_sched #(
   input  wire                  write_bank,
   output wire                  write_grant,
   input  wire                  completion_room,
+  input  wire                  completion_room_next,
 
   // sram read
   output wire                  read_issue,
@@ -78,58 +79,120 @@ module wpm_pull_sched #(
 
   reg                 turn_write;
   reg  [2:0]          credit_count;
+  reg                 issue_ok;
   reg                 d2h_taken;
 
   wire [SLOTS-1:0] hole = issued_hole | removed_hole;
   wire [SLOTS-1:0] occupied = live | hole;
 
-  // candidates
-  wire credit_ok = (credit_count != 3'd0) | d2h_taken;
-  wire issue_ok  = credit_ok & completion_room;
+  // pushes wait one cycle in a stage, from which they can already issue as the youngest pulls
+  reg  [1:0]  stage_live;
+  reg  [1:0]  stage_ready;
+  reg  [1:0]  stage_drain;
+  reg  [17:0] stage_index;
+  reg  [23:0] stage_uqid;
 
-  wire [SLOTS-1:0] candidate = live & ready & {SLOTS{issue_ok}};
-  wire [SLOTS-1:0] conflict;
+  always @(posedge clk) begin
+    if (reset) begin
+      stage_live <= 2'b00;
+    end else begin
+      stage_live[0] <= lane_drain_pull[0] | (lane_pull[0] & ~lane0_repeat);
+      stage_live[1] <= lane_drain_pull[1] | (lane_pull[1] & ~lane1_repeat);
+    end
+  end
+
+  always @(posedge clk) begin
+    stage_ready <= lane_drain_pull | {lane1_ready, lane0_ready};
+    stage_drain <= lane_drain_pull;
+    stage_index <= {lane1_index, lane0_index};
+    stage_uqid  <= {lane1_uqid, lane0_uqid};
+  end
+
+  // candidates, the stage after the last slot
+  localparam POOL = SLOTS + 2;
+
+  wire [POOL-1:0]    pool_drain = {stage_drain, drain};
+  wire [9*POOL-1:0]  pool_index = {stage_index, slot_index};
+  wire [12*POOL-1:0] pool_uqid  = {stage_uqid, slot_uqid};
+  wire [POOL-1:0]    pool_bank;
+  wire [POOL-1:0]    candidate  = {stage_live, live} & {stage_ready, ready} & {POOL{issue_ok}};
 
   genvar j;
 
   generate
-    for (j = 0; j < SLOTS; j = j + 1) begin : bank_of
-      assign conflict[j] = ~drain[j] & (slot_index[9*j] == write_bank);
+    for (j = 0; j < POOL; j = j + 1) begin : bank_of
+      assign pool_bank[j] = pool_index[9*j];
     end
   endgenerate
 
-  wire [SLOTS-1:0] other_bank = candidate & ~conflict;
-  wire             want       = write_want & completion_room;
-  wire             contest    = want & ~(|other_bank) & (|candidate);
+  // oldest of a set of candidates
+  function [POOL-1:0] oldest;
+    input [POOL-1:0] set;
+    reg   [POOL-1:0] below;
+    integer          step;
+    begin
+      below = {set[POOL-2:0], 1'b0};
+      for (step = 1; step < POOL; step = step * 2) begin
+        below = below | (below << step);
+      end
+      oldest = set & ~below;
+    end
+  endfunction
 
-  // write and pull alternate on a conflict
-  assign write_grant = want & (~contest | turn_write);
+  // the pull for each outcome of the bank arbitration comes from flops alone, so the write head only
+  // chooses among them: any candidate, or one that can go beside a write to bank 0 or to bank 1
+  wire [POOL-1:0] beside0 = candidate & (pool_drain | pool_bank);
+  wire [POOL-1:0] beside1 = candidate & (pool_drain | ~pool_bank);
 
-  wire [SLOTS-1:0] eligible = write_grant ? other_bank : candidate;
+  wire [POOL-1:0] pick_any     = oldest(candidate);
+  wire [POOL-1:0] pick_beside0 = oldest(beside0);
+  wire [POOL-1:0] pick_beside1 = oldest(beside1);
 
-  // oldest eligible pull
-  wire [SLOTS-1:0] below_1  = {eligible[SLOTS-2:0], 1'b0};
-  wire [SLOTS-1:0] below_2  = below_1 | {below_1[SLOTS-2:0], 1'b0};
-  wire [SLOTS-1:0] below_4  = below_2 | {below_2[SLOTS-3:0], 2'b00};
-  wire [SLOTS-1:0] below_8  = below_4 | {below_4[SLOTS-5:0], 4'h0};
-  wire [SLOTS-1:0] below_16 = below_8 | {below_8[SLOTS-9:0], 8'h00};
-  wire [SLOTS-1:0] below    = below_16 | {below_16[SLOTS-17:0], 16'h0000};
-  wire [SLOTS-1:0] pick     = eligible & ~below;
-  wire             issue    = |eligible;
-
-  reg  [8:0]  issue_index;
-  reg  [11:0] issue_uqid;
-  reg         issue_drain;
-  integer     k;
+  reg  [8:0] index_any;
+  reg  [8:0] index_beside0;
+  reg  [8:0] index_beside1;
+  reg        drain_any;
+  reg        drain_beside0;
+  reg        drain_beside1;
+  integer    k;
 
   always @(*) begin
-    issue_index = 9'd0;
-    issue_uqid  = 12'd0;
-    issue_drain = 1'b0;
-    for (k = 0; k < SLOTS; k = k + 1) begin
-      issue_index = issue_index | (slot_index[9*k +: 9] & {9{pick[k]}});
-      issue_uqid  = issue_uqid | (slot_uqid[12*k +: 12] & {12{pick[k]}});
-      issue_drain = issue_drain | (drain[k] & pick[k]);
+    index_any     = 9'd0;
+    index_beside0 = 9'd0;
+    index_beside1 = 9'd0;
+    drain_any     = 1'b0;
+    drain_beside0 = 1'b0;
+    drain_beside1 = 1'b0;
+    for (k = 0; k < POOL; k = k + 1) begin
+      index_any     = index_any | (pool_index[9*k +: 9] & {9{pick_any[k]}});
+      index_beside0 = index_beside0 | (pool_index[9*k +: 9] & {9{pick_beside0[k]}});
+      index_beside1 = index_beside1 | (pool_index[9*k +: 9] & {9{pick_beside1[k]}});
+      drain_any     = drain_any | (pool_drain[k] & pick_any[k]);
+      drain_beside0 = drain_beside0 | (pool_drain[k] & pick_beside0[k]);
+      drain_beside1 = drain_beside1 | (pool_drain[k] & pick_beside1[k]);
+    end
+  end
+
+  wire beside = write_bank ? |beside1 : |beside0;
+  wire want   = write_want & completion_room;
+
+  // write and pull alternate on a conflict
+  wire contest = want & ~beside & (|candidate);
+
+  assign write_grant = want & (~contest | turn_write);
+
+  wire [POOL-1:0] pick        = write_grant ? (write_bank ? pick_beside1 : pick_beside0) : pick_any;
+  wire [8:0]      issue_index = write_grant ? (write_bank ? index_beside1 : index_beside0) : index_any;
+  wire            issue_drain = write_grant ? (write_bank ? drain_beside1 : drain_beside0) : drain_any;
+  wire            issue       = write_grant ? beside : (|candidate);
+  wire [1:0]      stage_pick  = pick[POOL-1:SLOTS];
+
+  reg [11:0] issue_uqid;
+
+  always @(*) begin
+    issue_uqid = 12'd0;
+    for (k = 0; k < POOL; k = k + 1) begin
+      issue_uqid = issue_uqid | (pool_uqid[12*k +: 12] & {12{pick[k]}});
     end
   end
 
@@ -137,22 +200,29 @@ module wpm_pull_sched #(
   assign read_bank  = issue_index[0];
   assign read_row   = issue_index[8:1];
 
-  // pushes, lane 0 older
-  wire push0 = lane_drain_pull[0] | (lane_pull[0] & ~lane0_repeat);
-  wire push1 = lane_drain_pull[1] | (lane_pull[1] & ~lane1_repeat);
+  // stage into the table, lane 0 older, an issued one as a hole
+  wire [1:0] stage_alloc_match;
 
-  wire        first_valid  = push0 | push1;
-  wire        first_ready  = push0 ? (lane_drain_pull[0] | lane0_ready) : (lane_drain_pull[1] | lane1_ready);
-  wire        first_drain  = push0 ? lane_drain_pull[0] : lane_drain_pull[1];
-  wire [8:0]  first_index  = push0 ? lane0_index : lane1_index;
-  wire [11:0] first_uqid   = push0 ? lane0_uqid : lane1_uqid;
-  wire        second_valid = push0 & push1;
-  wire        second_ready = lane_drain_pull[1] | lane1_ready;
-  wire        second_drain = lane_drain_pull[1];
-  wire [8:0]  second_index = lane1_index;
-  wire [11:0] second_uqid  = lane1_uqid;
+  assign stage_alloc_match[0] = alloc_valid & (stage_index[0 +: 9] == alloc_index);
+  assign stage_alloc_match[1] = alloc_valid & (stage_index[9 +: 9] == alloc_index);
+
+  wire [1:0] stage_ready_updated = stage_ready | stage_alloc_match;
+
+  wire        first_valid   = |stage_live;
+  wire        first_issued  = stage_live[0] ? stage_pick[0] : stage_pick[1];
+  wire        first_ready   = stage_live[0] ? stage_ready_updated[0] : stage_ready_updated[1];
+  wire        first_drain   = stage_live[0] ? stage_drain[0] : stage_drain[1];
+  wire [8:0]  first_index   = stage_live[0] ? stage_index[0 +: 9] : stage_index[9 +: 9];
+  wire [11:0] first_uqid    = stage_live[0] ? stage_uqid[0 +: 12] : stage_uqid[12 +: 12];
+  wire        second_valid  = &stage_live;
+  wire        second_issued = stage_pick[1];
+  wire        second_ready  = stage_ready_updated[1];
+  wire        second_drain  = stage_drain[1];
+  wire [8:0]  second_index  = stage_index[9 +: 9];
+  wire [11:0] second_uqid   = stage_uqid[12 +: 12];
 
   // existing slots: issue, timeout removal, line stored
+  // a removed pull is always in the table, because the sweep leaves an entry that a lane names
   wire [SLOTS-1:0] alloc_match;
   wire [SLOTS-1:0] remove_match;
 
@@ -163,9 +233,10 @@ module wpm_pull_sched #(
     end
   endgenerate
 
-  wire [SLOTS-1:0] live_updated    = live & ~pick & ~remove_match;
-  wire [SLOTS-1:0] issued_updated  = live & pick;
-  wire [SLOTS-1:0] removed_updated = live & remove_match & ~pick;
+  wire [SLOTS-1:0] slot_pick       = pick[SLOTS-1:0];
+  wire [SLOTS-1:0] live_updated    = live & ~slot_pick & ~remove_match;
+  wire [SLOTS-1:0] issued_updated  = live & slot_pick;
+  wire [SLOTS-1:0] removed_updated = live & remove_match & ~slot_pick;
   wire [SLOTS-1:0] ready_updated   = ready | alloc_match;
 
   // pushes placed behind the last slot, then everything closes over the holes
@@ -185,20 +256,22 @@ module wpm_pull_sched #(
     for (j = 0; j < EXTENT; j = j + 1) begin : extend
       wire at_first  = (count == j) & first_valid;
       wire at_second = (count_plus_one == j) & second_valid;
+      wire pushed    = (at_first & ~first_issued) | (at_second & ~second_issued);
+      wire holed     = (at_first & first_issued) | (at_second & second_issued);
 
       if (j < SLOTS) begin : slot
         wire keep = occupied[j];
 
-        assign ext_live[j]             = keep ? live_updated[j] : (at_first | at_second);
-        assign ext_issued[j]           = keep & issued_updated[j];
+        assign ext_live[j]             = keep ? live_updated[j] : pushed;
+        assign ext_issued[j]           = keep ? issued_updated[j] : holed;
         assign ext_removed[j]          = keep & removed_updated[j];
         assign ext_ready[j]            = keep ? ready_updated[j] : ((at_first & first_ready) | (at_second & second_ready));
         assign ext_drain[j]            = keep ? drain[j] : ((at_first & first_drain) | (at_second & second_drain));
         assign ext_index[9*j +: 9]     = keep ? slot_index[9*j +: 9] : ((first_index & {9{at_first}}) | (second_index & {9{at_second}}));
         assign ext_uqid[12*j +: 12]    = keep ? slot_uqid[12*j +: 12] : ((first_uqid & {12{at_first}}) | (second_uqid & {12{at_second}}));
       end else begin : spill
-        assign ext_live[j]             = at_first | at_second;
-        assign ext_issued[j]           = 1'b0;
+        assign ext_live[j]             = pushed;
+        assign ext_issued[j]           = holed;
         assign ext_removed[j]          = 1'b0;
         assign ext_ready[j]            = (at_first & first_ready) | (at_second & second_ready);
         assign ext_drain[j]            = (at_first & first_drain) | (at_second & second_drain);
@@ -223,8 +296,9 @@ module wpm_pull_sched #(
   wire [SLOTS-1:0] removed_below_16 = removed_below_8 | {removed_below_8[SLOTS-9:0], 8'h00};
   wire [SLOTS-1:0] removed_below    = removed_below_16 | {removed_below_16[SLOTS-17:0], 16'h0000};
 
-  wire any_issued  = |issued_hole;
-  wire any_removed = |removed_hole;
+  // every issue leaves one hole and a removal another, so whether there is one is kept in a flop
+  reg any_issued;
+  reg any_removed;
 
   // holes below each position past the last slot
   wire [EXTENT-1:0] issued_under  = {any_issued, any_issued, issued_below};
@@ -263,12 +337,16 @@ module wpm_pull_sched #(
       live         <= {SLOTS{1'b0}};
       issued_hole  <= {SLOTS{1'b0}};
       removed_hole <= {SLOTS{1'b0}};
+      any_issued   <= 1'b0;
+      any_removed  <= 1'b0;
       count        <= 6'd0;
       turn_write   <= 1'b0;
     end else begin
       live         <= next_live;
       issued_hole  <= next_issued;
       removed_hole <= next_removed;
+      any_issued   <= issue;
+      any_removed  <= |removed_updated;
       count        <= count - holes_closed + pushes;
       if (contest) begin
         turn_write <= ~turn_write;
@@ -283,7 +361,8 @@ module wpm_pull_sched #(
     slot_uqid  <= next_uqid;
   end
 
-  // stall the lanes while six pulls in flight could still overflow the table
+  // stall the lanes while the pulls in the stage, in decode, in the input stage and those that can still
+  // transfer could overflow the table
   assign table_room  = count <= (h2d_ready ? 6'd22 : 6'd24);
   assign table_count = count;
 
@@ -342,7 +421,9 @@ module wpm_pull_sched #(
   localparam BEAT  = 512 + 64 + 12 + 2;
 
   reg  [QUEUE-1:0] queue_valid;
-  reg  [4:0]       d2h_select;
+  // registered copies of d2h_taken for the output muxes, one for every 32 bits of data and byte enables,
+  // one for the beat's own fields and one for d2h_valid
+  reg  [19:0]      d2h_select;
 
   wire [BEAT-1:0] incoming = {beat3_poison, beat3_bogus, beat3_uqid, beat_byte_en, beat_data};
 
@@ -375,20 +456,25 @@ module wpm_pull_sched #(
     end
   endgenerate
 
+  // a pull may issue in the next cycle if a credit is left or the beat shown now is taken, and the
+  // completion queue has room, which is registered so that neither count feeds the arbitration
+  wire [2:0] credit_next = credit_count - {2'b00, issue} + {2'b00, d2h_taken};
 
   always @(posedge clk) begin
     if (reset) begin
       queue_valid  <= {QUEUE{1'b0}};
       queue_count  <= 3'd0;
       d2h_taken    <= 1'b0;
-      d2h_select   <= 5'd0;
+      d2h_select   <= 20'd0;
       credit_count <= CREDITS;
+      issue_ok     <= 1'b0;
     end else begin
       queue_valid  <= valid_shifted | load_here;
       queue_count  <= position + {2'b00, beat3_valid & ~queue_full};
       d2h_taken    <= d2h_valid & d2h_ready;
-      d2h_select   <= {5{d2h_valid & d2h_ready}};
-      credit_count <= credit_count - {2'b00, issue} + {2'b00, d2h_taken};
+      d2h_select   <= {20{d2h_valid & d2h_ready}};
+      credit_count <= credit_next;
+      issue_ok     <= ((credit_next != 3'd0) | (d2h_valid & d2h_ready)) & completion_room_next;
     end
   end
 
@@ -396,18 +482,21 @@ module wpm_pull_sched #(
   wire [BEAT-1:0] head_beat = queue_beat[0 +: BEAT];
   wire [BEAT-1:0] next_beat = queue_beat[BEAT +: BEAT];
 
-  assign d2h_valid = d2h_taken ? queue_valid[1] : queue_valid[0];
+  assign d2h_valid = d2h_select[19] ? queue_valid[1] : queue_valid[0];
 
   generate
-    for (j = 0; j < 4; j = j + 1) begin : data_slice
-      assign d2h_data[128*j +: 128] = d2h_select[j] ? next_beat[128*j +: 128] : head_beat[128*j +: 128];
+    for (j = 0; j < 18; j = j + 1) begin : word
+      if (j < 16) begin : data
+        assign d2h_data[32*j +: 32] = d2h_select[j] ? next_beat[32*j +: 32] : head_beat[32*j +: 32];
+      end else begin : byte_enable
+        assign d2h_byte_en[32*(j-16) +: 32] = d2h_select[j] ? next_beat[32*j +: 32] : head_beat[32*j +: 32];
+      end
     end
   endgenerate
 
-  assign d2h_byte_en = d2h_select[4] ? next_beat[512 +: 64] : head_beat[512 +: 64];
-  assign d2h_uqid    = d2h_select[4] ? next_beat[576 +: 12] : head_beat[576 +: 12];
-  assign d2h_bogus   = d2h_select[4] ? next_beat[588] : head_beat[588];
-  assign d2h_poison  = d2h_select[4] ? next_beat[589] : head_beat[589];
+  assign d2h_uqid   = d2h_select[18] ? next_beat[576 +: 12] : head_beat[576 +: 12];
+  assign d2h_bogus  = d2h_select[18] ? next_beat[588] : head_beat[588];
+  assign d2h_poison = d2h_select[18] ? next_beat[589] : head_beat[589];
 
   assign beat_sent = d2h_taken;
 

@@ -14,6 +14,7 @@ module wpm_regs (
 
   output reg         ctrl_enable,
   output reg  [23:0] timeout_period,
+  output reg         timeout_restart,
 
   // protocol errors
   input  wire [1:0]  lane_opcode_error,
@@ -24,6 +25,8 @@ module wpm_regs (
   input  wire [23:0] lane_cqid,
   input  wire        snoop_range_error,
   input  wire [8:0]  snoop_error_index,
+  input  wire        write_range_error,
+  input  wire [8:0]  write_error_index,
 
   // other events
   input  wire        timeout_event,
@@ -111,12 +114,39 @@ module wpm_regs (
   wire clear_cmp_count     = do_write & (addr_q == 12'h028);
   wire clear_drain_count   = do_write & (addr_q == 12'h02C);
 
-  // error events, lane 0 ahead of lane 1 ahead of snoop reports
-  reg  [2:0]  error_valid;
+  // event counters
+  // the low byte carries into a flop that the upper bytes add in the next cycle, so a read takes the low
+  // byte of the cycle before (count_low) to stay exact, and flops hold the all-ones state of bytes 1 and 2
+  // (count_ones), so that no carry ripples from one upper byte into the next
+  function [42:0] advance;
+    input [31:0] value;
+    input        carry;
+    input [1:0]  ones;
+    input [2:0]  step;
+    input        clear;
+    reg   [8:0]  low;
+    reg          carry1;
+    reg          carry2;
+    reg   [31:0] next;
+    begin
+      low    = {1'b0, value[7:0]} + {6'd0, step};
+      carry1 = carry & ones[0];
+      carry2 = carry1 & ones[1];
+      next   = {value[31:24] + {7'd0, carry2}, value[23:16] + {7'd0, carry1}, value[15:8] + {7'd0, carry}, low[7:0]};
+      advance = {&next[23:16], &next[15:8], value[7:0], low[8], next};
+      if (clear) begin
+        advance = {2'b00, 8'd0, 1'b0, 29'd0, step};
+      end
+    end
+  endfunction
+
+  // error events, lane 0 ahead of lane 1 ahead of snoop reports ahead of writes
+  reg  [3:0]  error_valid;
   reg  [5:0]  error_cause;
   reg  [7:0]  error_opcode;
   reg  [23:0] error_cqid;
   reg  [8:0]  error_snoop_index;
+  reg  [8:0]  error_write_index;
   reg         timeout_valid;
   reg         timeout_was_allocated;
   reg  [8:0]  timeout_at;
@@ -130,14 +160,14 @@ module wpm_regs (
 
   always @(posedge clk) begin
     if (core_reset) begin
-      error_valid   <= 3'd0;
+      error_valid   <= 4'd0;
       timeout_valid <= 1'b0;
       line_valid    <= 1'b0;
       beat_valid    <= 1'b0;
       cmp_valid     <= 1'b0;
       drain_valid   <= 2'd0;
     end else begin
-      error_valid   <= {snoop_range_error, lane_error};
+      error_valid   <= {write_range_error, snoop_range_error, lane_error};
       timeout_valid <= timeout_event;
       line_valid    <= line_event;
       beat_valid    <= beat_event;
@@ -153,6 +183,7 @@ module wpm_regs (
     error_opcode          <= lane_opcode;
     error_cqid            <= lane_cqid;
     error_snoop_index     <= snoop_error_index;
+    error_write_index     <= write_error_index;
     timeout_was_allocated <= timeout_allocated;
     timeout_at            <= timeout_index;
   end
@@ -165,9 +196,12 @@ module wpm_regs (
   reg  [3:0]  err_log_opcode;
   reg  [11:0] err_log_cqid;
   reg  [31:0] err_count;
+  reg         err_count_carry;
+  reg  [7:0]  err_count_low;
+  reg  [1:0]  err_count_ones;
 
   wire       err_log_open = ~err_log_valid | clear_err_log;
-  wire [1:0] error_total  = {1'b0, error_valid[0]} + {1'b0, error_valid[1]} + {1'b0, error_valid[2]};
+  wire [2:0] error_total  = {2'b00, error_valid[0]} + {2'b00, error_valid[1]} + {2'b00, error_valid[2]} + {2'b00, error_valid[3]};
 
   always @(posedge clk) begin
     if (core_reset) begin
@@ -178,11 +212,14 @@ module wpm_regs (
       err_log_opcode   <= 4'd0;
       err_log_cqid     <= 12'd0;
       err_count        <= 32'd0;
+      err_count_carry  <= 1'b0;
+      err_count_low    <= 8'd0;
+      err_count_ones   <= 2'd0;
     end else begin
-      err_count <= (clear_err_count ? 32'd0 : err_count) + {30'd0, error_total};
+      {err_count_ones, err_count_low, err_count_carry, err_count} <= advance(err_count, err_count_carry, err_count_ones, error_total, clear_err_count);
       if (err_log_open) begin
         err_log_valid    <= |error_valid;
-        err_log_overflow <= error_total > 2'd1;
+        err_log_overflow <= error_total > 3'd1;
         if (error_valid[0]) begin
           err_log_cause  <= error_cause[1:0];
           err_log_lane   <= 1'b0;
@@ -198,6 +235,16 @@ module wpm_regs (
           err_log_lane   <= 1'b0;
           err_log_opcode <= 4'd0;
           err_log_cqid   <= {3'd0, error_snoop_index};
+        end else if (error_valid[3]) begin
+          err_log_cause  <= error_cause[5:4];
+          err_log_lane   <= 1'b1;
+          err_log_opcode <= 4'd0;
+          err_log_cqid   <= {3'd0, error_write_index};
+        end else begin
+          err_log_cause  <= 2'd0;
+          err_log_lane   <= 1'b0;
+          err_log_opcode <= 4'd0;
+          err_log_cqid   <= 12'd0;
         end
       end else if (|error_valid) begin
         err_log_overflow <= 1'b1;
@@ -211,6 +258,9 @@ module wpm_regs (
   reg         timeout_log_allocated;
   reg  [8:0]  timeout_log_index;
   reg  [31:0] timeout_count;
+  reg         timeout_count_carry;
+  reg  [7:0]  timeout_count_low;
+  reg  [1:0]  timeout_count_ones;
 
   wire timeout_log_open = ~timeout_log_valid | clear_timeout_log;
 
@@ -221,14 +271,20 @@ module wpm_regs (
       timeout_log_allocated <= 1'b0;
       timeout_log_index     <= 9'd0;
       timeout_count         <= 32'd0;
+      timeout_count_carry   <= 1'b0;
+      timeout_count_low     <= 8'd0;
+      timeout_count_ones    <= 2'd0;
     end else begin
-      timeout_count <= (clear_timeout_count ? 32'd0 : timeout_count) + {31'd0, timeout_valid};
+      {timeout_count_ones, timeout_count_low, timeout_count_carry, timeout_count} <= advance(timeout_count, timeout_count_carry, timeout_count_ones, {2'b00, timeout_valid}, clear_timeout_count);
       if (timeout_log_open) begin
         timeout_log_valid    <= timeout_valid;
         timeout_log_overflow <= 1'b0;
         if (timeout_valid) begin
           timeout_log_allocated <= timeout_was_allocated;
           timeout_log_index     <= timeout_at;
+        end else begin
+          timeout_log_allocated <= 1'b0;
+          timeout_log_index     <= 9'd0;
         end
       end else if (timeout_valid) begin
         timeout_log_overflow <= 1'b1;
@@ -241,17 +297,42 @@ module wpm_regs (
   reg [31:0] beat_count;
   reg [31:0] cmp_count;
   reg [31:0] drain_count;
+  reg        line_count_carry;
+  reg        beat_count_carry;
+  reg        cmp_count_carry;
+  reg        drain_count_carry;
+  reg [7:0]  line_count_low;
+  reg [1:0]  line_count_ones;
+  reg [7:0]  beat_count_low;
+  reg [1:0]  beat_count_ones;
+  reg [7:0]  cmp_count_low;
+  reg [1:0]  cmp_count_ones;
+  reg [7:0]  drain_count_low;
+  reg [1:0]  drain_count_ones;
 
   wire [1:0] drain_total = {1'b0, drain_valid[0]} + {1'b0, drain_valid[1]};
 
   always @(posedge clk) begin
     if (core_reset) begin
-      ctrl_enable    <= 1'b0;
-      timeout_period <= 24'h00_1000;
-      line_count     <= 32'd0;
-      beat_count     <= 32'd0;
-      cmp_count      <= 32'd0;
-      drain_count    <= 32'd0;
+      ctrl_enable       <= 1'b0;
+      timeout_period    <= 24'h00_1000;
+      timeout_restart   <= 1'b0;
+      line_count        <= 32'd0;
+      beat_count        <= 32'd0;
+      cmp_count         <= 32'd0;
+      drain_count       <= 32'd0;
+      line_count_carry  <= 1'b0;
+      beat_count_carry  <= 1'b0;
+      cmp_count_carry   <= 1'b0;
+      drain_count_carry <= 1'b0;
+      line_count_low    <= 8'd0;
+      line_count_ones   <= 2'd0;
+      beat_count_low    <= 8'd0;
+      beat_count_ones   <= 2'd0;
+      cmp_count_low     <= 8'd0;
+      cmp_count_ones    <= 2'd0;
+      drain_count_low   <= 8'd0;
+      drain_count_ones  <= 2'd0;
     end else begin
       if (write_ctrl & wdata_q[0]) begin
         ctrl_enable <= 1'b1;
@@ -259,10 +340,11 @@ module wpm_regs (
       if (write_timeout) begin
         timeout_period <= wdata_q[23:0];
       end
-      line_count  <= (clear_line_count ? 32'd0 : line_count) + {31'd0, line_valid};
-      beat_count  <= (clear_beat_count ? 32'd0 : beat_count) + {31'd0, beat_valid};
-      cmp_count   <= (clear_cmp_count ? 32'd0 : cmp_count) + {31'd0, cmp_valid};
-      drain_count <= (clear_drain_count ? 32'd0 : drain_count) + {30'd0, drain_total};
+      timeout_restart <= write_timeout;
+      {line_count_ones, line_count_low, line_count_carry, line_count}    <= advance(line_count, line_count_carry, line_count_ones, {2'b00, line_valid}, clear_line_count);
+      {beat_count_ones, beat_count_low, beat_count_carry, beat_count}    <= advance(beat_count, beat_count_carry, beat_count_ones, {2'b00, beat_valid}, clear_beat_count);
+      {cmp_count_ones, cmp_count_low, cmp_count_carry, cmp_count}       <= advance(cmp_count, cmp_count_carry, cmp_count_ones, {2'b00, cmp_valid}, clear_cmp_count);
+      {drain_count_ones, drain_count_low, drain_count_carry, drain_count} <= advance(drain_count, drain_count_carry, drain_count_ones, {1'b0, drain_total}, clear_drain_count);
     end
   end
 
@@ -276,13 +358,13 @@ module wpm_regs (
       12'h008: read_value = {8'd0, timeout_period};
       12'h00C: read_value = {10'd0, completion_count, 2'd0, table_count, 7'd0, ctrl_enable};
       12'h010: read_value = {err_log_valid, err_log_overflow, err_log_cause, err_log_lane, err_log_opcode, 11'd0, err_log_cqid};
-      12'h014: read_value = err_count;
+      12'h014: read_value = {err_count[31:8], err_count_low};
       12'h018: read_value = {timeout_log_valid, timeout_log_overflow, timeout_log_allocated, 20'd0, timeout_log_index};
-      12'h01C: read_value = timeout_count;
-      12'h020: read_value = line_count;
-      12'h024: read_value = beat_count;
-      12'h028: read_value = cmp_count;
-      12'h02C: read_value = drain_count;
+      12'h01C: read_value = {timeout_count[31:8], timeout_count_low};
+      12'h020: read_value = {line_count[31:8], line_count_low};
+      12'h024: read_value = {beat_count[31:8], beat_count_low};
+      12'h028: read_value = {cmp_count[31:8], cmp_count_low};
+      12'h02C: read_value = {drain_count[31:8], drain_count_low};
       default: read_value = 32'd0;
     endcase
   end

@@ -37,6 +37,7 @@ module wpm_rsp_decode #(
   output reg  [8*GROUPS-1:0]   lane1_row,
   output reg  [8*GROUPS-1:0]   lane1_col,
   output reg  [6*GROUPS-1:0]   lane1_effect,
+  output reg  [GROUPS-1:0]     lane_pair,
 
   output reg  [GROUPS-1:0]     snoop_hit,
   output reg  [8*GROUPS-1:0]   snoop_row,
@@ -68,52 +69,30 @@ module wpm_rsp_decode #(
     end
   end
 
-  // h2d skid buffer
-  reg         h2d_write_ptr;
-  reg         h2d_read_ptr;
-  reg  [1:0]  h2d_count;
-  reg  [1:0]  h2d_slot0_valid;
-  reg  [63:0] h2d_slot0_header;
-  reg  [1:0]  h2d_slot1_valid;
-  reg  [63:0] h2d_slot1_header;
+  // h2d input stage
+  // the pins go straight into flops with no enable, because the link layer leaves little of the cycle
+  // the decoder empties the stage every cycle, and a header counts only if h2d_ready was high with it
+  reg  [1:0]  h2d_slot_valid;
+  reg  [63:0] h2d_slot_header;
+  reg         h2d_slot_ready;
 
-  wire       h2d_enqueue = (|h2d_valid) & h2d_ready;
-  wire       h2d_dequeue = h2d_count != 2'd0;
-  wire [1:0] h2d_count_next = h2d_count + {1'b0, h2d_enqueue} - {1'b0, h2d_dequeue};
+  always @(posedge clk) begin
+    h2d_slot_valid  <= h2d_valid;
+    h2d_slot_header <= h2d_header;
+  end
 
   always @(posedge clk) begin
     if (reset) begin
-      h2d_write_ptr   <= 1'b0;
-      h2d_read_ptr    <= 1'b0;
-      h2d_count       <= 2'd0;
-      h2d_ready       <= 1'b0;
-      h2d_slot0_valid <= 2'b00;
-      h2d_slot1_valid <= 2'b00;
+      h2d_ready      <= 1'b0;
+      h2d_slot_ready <= 1'b0;
     end else begin
-      h2d_write_ptr <= h2d_write_ptr ^ h2d_enqueue;
-      h2d_read_ptr  <= h2d_read_ptr ^ h2d_dequeue;
-      h2d_count     <= h2d_count_next;
-      h2d_ready     <= (h2d_count_next != 2'd2) & completion_room & table_room;
-      if (h2d_enqueue & ~h2d_write_ptr) begin
-        h2d_slot0_valid <= h2d_valid;
-      end
-      if (h2d_enqueue & h2d_write_ptr) begin
-        h2d_slot1_valid <= h2d_valid;
-      end
+      h2d_ready      <= completion_room & table_room;
+      h2d_slot_ready <= h2d_ready;
     end
   end
 
-  always @(posedge clk) begin
-    if (h2d_enqueue & ~h2d_write_ptr) begin
-      h2d_slot0_header <= h2d_header;
-    end
-    if (h2d_enqueue & h2d_write_ptr) begin
-      h2d_slot1_header <= h2d_header;
-    end
-  end
-
-  wire [1:0]  head_valid  = h2d_dequeue ? (h2d_read_ptr ? h2d_slot1_valid : h2d_slot0_valid) : 2'b00;
-  wire [63:0] head_header = h2d_read_ptr ? h2d_slot1_header : h2d_slot0_header;
+  wire [1:0]  head_valid  = h2d_slot_valid & {2{h2d_slot_ready}};
+  wire [63:0] head_header = h2d_slot_header;
 
   // opcode decode
   function [6:0] decode;
@@ -184,6 +163,10 @@ module wpm_rsp_decode #(
   wire [GROUPS-1:0] lane0_group = {{(GROUPS-1){1'b0}}, 1'b1} << cqid[0][8:6];
   wire [GROUPS-1:0] lane1_group = {{(GROUPS-1){1'b0}}, 1'b1} << cqid[1][8:6];
 
+  // lane 1 names lane 0's entry and sets a bit that lane 0 sets too
+  wire same_entry = accept[0] & accept[1] & (cqid[0] == cqid[1]);
+  wire overlap    = (effect[1][GO] & effect[0][GO]) | (effect[1][PULL] & (effect[0][PULL] | effect[0][DROP])) | (effect[1][DROP] & effect[0][PULL]) | (effect[1][EXT_DONE] & effect[0][EXT_DONE]);
+
   always @(posedge clk) begin
     if (reset) begin
       lane_pull         <= 2'b00;
@@ -214,6 +197,7 @@ module wpm_rsp_decode #(
     lane1_row    <= {GROUPS{8'd1 << cqid[1][5:3]}};
     lane1_col    <= {GROUPS{8'd1 << cqid[1][2:0]}};
     lane1_effect <= {GROUPS{effect[1]}};
+    lane_pair    <= {GROUPS{same_entry & overlap}};
   end
 
   // snoop skid buffer

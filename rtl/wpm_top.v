@@ -81,10 +81,13 @@ module wpm_top #(
   // interconnect
   wire                ctrl_enable;
   wire [23:0]         timeout_period;
+  wire                timeout_restart;
 
   wire                write_want;
   wire                write_bank;
-  wire [7:0]          write_row;
+  wire [4:0]          slice_want;
+  wire [4:0]          slice_bank;
+  wire [39:0]         slice_row;
   wire [511:0]        write_data;
   wire [63:0]         write_byte_en;
   wire                write_grant;
@@ -113,6 +116,7 @@ module wpm_top #(
   wire [8*GROUPS-1:0] lane1_row;
   wire [8*GROUPS-1:0] lane1_col;
   wire [6*GROUPS-1:0] lane1_effect;
+  wire [GROUPS-1:0]   lane_pair;
 
   wire [GROUPS-1:0]   snoop_hit;
   wire [8*GROUPS-1:0] snoop_row;
@@ -120,6 +124,8 @@ module wpm_top #(
   wire [GROUPS-1:0]   snoop_gen;
   wire                snoop_range_error;
   wire [8:0]          snoop_error_index;
+  wire                write_range_error;
+  wire [8:0]          write_error_index;
 
   wire [8:0]          pull_index;
   wire [GROUPS-1:0]   pull_hit;
@@ -151,6 +157,7 @@ module wpm_top #(
   wire [63:0]         beat_byte_en;
 
   wire                completion_room;
+  wire                completion_room_next;
   wire                lane_room;
   wire                table_room;
   wire [5:0]          table_count;
@@ -173,6 +180,7 @@ module wpm_top #(
     .reg_rdata         (reg_rdata),
     .ctrl_enable       (ctrl_enable),
     .timeout_period    (timeout_period),
+    .timeout_restart   (timeout_restart),
     .lane_opcode_error (lane_opcode_error),
     .lane_range_error  (lane_range_error),
     .lane0_repeat      (lane0_repeat),
@@ -181,6 +189,8 @@ module wpm_top #(
     .lane_cqid         (lane_cqid),
     .snoop_range_error (snoop_range_error),
     .snoop_error_index (snoop_error_index),
+    .write_range_error (write_range_error),
+    .write_error_index (write_error_index),
     .timeout_event     (timeout_event),
     .timeout_allocated (timeout_allocated),
     .timeout_index     (timeout_index),
@@ -209,17 +219,21 @@ module wpm_top #(
     .wr_poison     (wr_poison),
     .write_want    (write_want),
     .write_bank    (write_bank),
-    .write_row     (write_row),
+    .write_grant   (write_grant),
+    .slice_want    (slice_want),
+    .slice_bank    (slice_bank),
+    .slice_row     (slice_row),
     .write_data    (write_data),
     .write_byte_en (write_byte_en),
-    .write_grant   (write_grant),
     .alloc_valid   (alloc_valid),
     .alloc_index   (alloc_index),
     .alloc_hit     (alloc_hit),
     .alloc_row     (alloc_row),
     .alloc_col     (alloc_col),
     .alloc_gen     (alloc_gen),
-    .alloc_poison  (alloc_poison)
+    .alloc_poison  (alloc_poison),
+    .range_error   (write_range_error),
+    .range_index   (write_error_index)
   );
 
   wpm_rsp_decode #(
@@ -254,6 +268,7 @@ module wpm_top #(
     .lane1_row         (lane1_row),
     .lane1_col         (lane1_col),
     .lane1_effect      (lane1_effect),
+    .lane_pair         (lane_pair),
     .snoop_hit         (snoop_hit),
     .snoop_row         (snoop_row),
     .snoop_col         (snoop_col),
@@ -270,6 +285,7 @@ module wpm_top #(
     .reset             (core_reset),
     .scan_en           (scan_en),
     .timeout_period    (timeout_period),
+    .timeout_restart   (timeout_restart),
     .alloc_hit         (alloc_hit),
     .alloc_row         (alloc_row),
     .alloc_col         (alloc_col),
@@ -283,6 +299,7 @@ module wpm_top #(
     .lane1_row         (lane1_row),
     .lane1_col         (lane1_col),
     .lane1_effect      (lane1_effect),
+    .lane_pair         (lane_pair),
     .pull_hit          (pull_hit),
     .pull_row          (pull_row),
     .pull_col          (pull_col),
@@ -312,60 +329,61 @@ module wpm_top #(
   wpm_pull_sched #(
     .GROUPS (GROUPS)
   ) u_sched (
-    .clk             (clk),
-    .reset           (core_reset),
-    .scan_en         (scan_en),
-    .lane_pull       (lane_pull),
-    .lane_drain_pull (lane_drain_pull),
-    .lane0_index     (lane_cqid[8:0]),
-    .lane0_uqid      (lane_uqid[11:0]),
-    .lane1_index     (lane_cqid[20:12]),
-    .lane1_uqid      (lane_uqid[23:12]),
-    .lane0_repeat    (lane0_repeat),
-    .lane0_ready     (lane0_ready),
-    .lane1_repeat    (lane1_repeat),
-    .lane1_ready     (lane1_ready),
-    .alloc_valid     (alloc_valid),
-    .alloc_index     (alloc_index),
-    .remove_valid    (timeout_event & ~timeout_allocated),
-    .remove_index    (timeout_index),
-    .write_want      (write_want),
-    .write_bank      (write_bank),
-    .write_grant     (write_grant),
-    .completion_room (completion_room),
-    .read_issue      (read_issue),
-    .read_bank       (read_bank),
-    .read_row        (read_row),
-    .beat_data       (beat_data),
-    .beat_byte_en    (beat_byte_en),
-    .pull_index      (pull_index),
-    .pull_hit        (pull_hit),
-    .pull_row        (pull_row),
-    .pull_col        (pull_col),
-    .pull_snooped    (pull_snooped),
-    .pull_poison     (pull_poison),
-    .d2h_valid       (d2h_valid),
-    .d2h_ready       (d2h_ready),
-    .d2h_data        (d2h_data),
-    .d2h_byte_en     (d2h_byte_en),
-    .d2h_uqid        (d2h_uqid),
-    .d2h_bogus       (d2h_bogus),
-    .d2h_poison      (d2h_poison),
-    .h2d_ready       (h2d_ready),
-    .table_room      (table_room),
-    .table_count     (table_count),
-    .beat_sent       (beat_sent),
-    .beat_hold       (beat_hold)
+    .clk                  (clk),
+    .reset                (core_reset),
+    .scan_en              (scan_en),
+    .lane_pull            (lane_pull),
+    .lane_drain_pull      (lane_drain_pull),
+    .lane0_index          (lane_cqid[8:0]),
+    .lane0_uqid           (lane_uqid[11:0]),
+    .lane1_index          (lane_cqid[20:12]),
+    .lane1_uqid           (lane_uqid[23:12]),
+    .lane0_repeat         (lane0_repeat),
+    .lane0_ready          (lane0_ready),
+    .lane1_repeat         (lane1_repeat),
+    .lane1_ready          (lane1_ready),
+    .alloc_valid          (alloc_valid),
+    .alloc_index          (alloc_index),
+    .remove_valid         (timeout_event & ~timeout_allocated),
+    .remove_index         (timeout_index),
+    .write_want           (write_want),
+    .write_bank           (write_bank),
+    .write_grant          (write_grant),
+    .completion_room      (completion_room),
+    .completion_room_next (completion_room_next),
+    .read_issue           (read_issue),
+    .read_bank            (read_bank),
+    .read_row             (read_row),
+    .beat_data            (beat_data),
+    .beat_byte_en         (beat_byte_en),
+    .pull_index           (pull_index),
+    .pull_hit             (pull_hit),
+    .pull_row             (pull_row),
+    .pull_col             (pull_col),
+    .pull_snooped         (pull_snooped),
+    .pull_poison          (pull_poison),
+    .d2h_valid            (d2h_valid),
+    .d2h_ready            (d2h_ready),
+    .d2h_data             (d2h_data),
+    .d2h_byte_en          (d2h_byte_en),
+    .d2h_uqid             (d2h_uqid),
+    .d2h_bogus            (d2h_bogus),
+    .d2h_poison           (d2h_poison),
+    .h2d_ready            (h2d_ready),
+    .table_room           (table_room),
+    .table_count          (table_count),
+    .beat_sent            (beat_sent),
+    .beat_hold            (beat_hold)
   );
 
   wpm_line_buffer u_lines (
     .clk           (clk),
     .reset         (core_reset),
     .scan_en       (scan_en),
-    .write_want    (write_want),
     .write_grant   (write_grant),
-    .write_bank    (write_bank),
-    .write_row     (write_row),
+    .slice_want    (slice_want),
+    .slice_bank    (slice_bank),
+    .slice_row     (slice_row),
     .write_data    (write_data),
     .write_byte_en (write_byte_en),
     .read_issue    (read_issue),
@@ -394,6 +412,7 @@ module wpm_top #(
     .h2d_ready    (h2d_ready),
     .lane_room    (lane_room),
     .room         (completion_room),
+    .room_next    (completion_room_next),
     .cmp_valid    (cmp_valid),
     .cmp_ready    (cmp_ready),
     .cmp_index    (cmp_index),

@@ -6,6 +6,7 @@ module wpm_tracker #(
   input  wire                  reset,
   input  wire                  scan_en,
   input  wire [23:0]           timeout_period,
+  input  wire                  timeout_restart,
 
   // allocate port
   input  wire [GROUPS-1:0]     alloc_hit,
@@ -23,6 +24,7 @@ module wpm_tracker #(
   input  wire [8*GROUPS-1:0]   lane1_row,
   input  wire [8*GROUPS-1:0]   lane1_col,
   input  wire [6*GROUPS-1:0]   lane1_effect,
+  input  wire [GROUPS-1:0]     lane_pair,
 
   // pull port
   input  wire [GROUPS-1:0]     pull_hit,
@@ -35,7 +37,7 @@ module wpm_tracker #(
   input  wire [8*GROUPS-1:0]   snoop_col,
   input  wire [GROUPS-1:0]     snoop_gen,
 
-  // per port reductions
+  // per port reductions, completions one cycle late
   output wire                  lane0_repeat,
   output wire                  lane0_ready,
   output wire                  lane0_done,
@@ -85,17 +87,33 @@ module wpm_tracker #(
   end
 
   // aging tick
+  // counts down from the period to 1 and reloads, also after a TIMEOUT write or while aging is off, and
+  // flops hold whether bytes 0 and 1 are zero, so that no borrow ripples from one byte into the next
   reg  [23:0]       tick_count;
+  reg  [1:0]        tick_zero;
+  reg               tick_on;
   reg  [GROUPS-1:0] tick;
 
-  // counts up, so a shorter period takes effect at once
-  wire tick_due = (timeout_period != 24'd0) & (tick_count >= timeout_period - 24'd1);
+  wire tick_due  = tick_on & (tick_count == 24'd1);
+  wire tick_load = timeout_restart | tick_due | ~tick_on;
+
+  wire [23:0] tick_down;
+
+  assign tick_down[7:0]   = tick_count[7:0] - 8'd1;
+  assign tick_down[15:8]  = tick_count[15:8] - {7'd0, tick_zero[0]};
+  assign tick_down[23:16] = tick_count[23:16] - {7'd0, tick_zero[0] & tick_zero[1]};
+
+  wire [23:0] tick_next = tick_load ? timeout_period : tick_down;
 
   always @(posedge clk) begin
-    if (reset | tick_due | (timeout_period == 24'd0)) begin
+    if (reset) begin
       tick_count <= 24'd0;
+      tick_zero  <= 2'b11;
+      tick_on    <= 1'b0;
     end else begin
-      tick_count <= tick_count + 24'd1;
+      tick_count <= tick_next;
+      tick_zero  <= {tick_next[15:8] == 8'd0, tick_next[7:0] == 8'd0};
+      tick_on    <= timeout_period != 24'd0;
     end
   end
 
@@ -140,7 +158,8 @@ module wpm_tracker #(
   wire [ENTRIES-1:0] pull_snooped_term;
   wire [ENTRIES-1:0] pull_poison_term;
   wire [ENTRIES-1:0] pull_done_term;
-  wire [ENTRIES-1:0] pull_error_term;
+  wire [ENTRIES-1:0] pull_status1_term;
+  wire [ENTRIES-1:0] pull_status0_term;
   wire [ENTRIES-1:0] alloc_done_term;
   wire [ENTRIES-1:0] alloc_status1_term;
   wire [ENTRIES-1:0] alloc_status0_term;
@@ -177,27 +196,22 @@ module wpm_tracker #(
       wire [5:0] effect0 = lane0_effect[6*G +: 6];
       wire [5:0] effect1 = lane1_effect[6*G +: 6];
 
-      // lane 0 against the current state
-      wire repeat0 = lane0_sel & ((effect0[GO] & go) | (effect0[PULL] & (pulled | dropped)) | (effect0[DROP] & pulled) | (effect0[EXT_DONE] & ext_done));
-      wire apply0 = lane0_sel & ~repeat0;
+      // each lane against the current state
+      wire clash0 = (effect0[GO] & go) | (effect0[PULL] & (pulled | dropped)) | (effect0[DROP] & pulled) | (effect0[EXT_DONE] & ext_done);
+      wire clash1 = (effect1[GO] & go) | (effect1[PULL] & (pulled | dropped)) | (effect1[DROP] & pulled) | (effect1[EXT_DONE] & ext_done);
 
-      wire go_a       = go | (apply0 & effect0[GO]);
-      wire pulled_a   = pulled | (apply0 & effect0[PULL]);
-      wire dropped_a  = dropped | (apply0 & effect0[DROP]);
-      wire ext_need_a = ext_need | (apply0 & effect0[EXT_NEED]);
-      wire ext_done_a = ext_done | (apply0 & effect0[EXT_DONE]);
-      wire err_a      = err | (apply0 & effect0[ERROR]);
+      // lane 1 also repeats what lane 0 sets here, which lane_pair gives from the decoder
+      wire repeat0 = lane0_sel & clash0;
+      wire apply0  = lane0_sel & ~clash0;
+      wire repeat1 = lane1_sel & (clash1 | (lane_pair[G] & ~clash0));
+      wire apply1  = lane1_sel & ~repeat1;
 
-      // lane 1 against the state after lane 0
-      wire repeat1 = lane1_sel & ((effect1[GO] & go_a) | (effect1[PULL] & (pulled_a | dropped_a)) | (effect1[DROP] & pulled_a) | (effect1[EXT_DONE] & ext_done_a));
-      wire apply1 = lane1_sel & ~repeat1;
-
-      wire go_b       = go_a | (apply1 & effect1[GO]);
-      wire pulled_b   = pulled_a | (apply1 & effect1[PULL]);
-      wire dropped_b  = dropped_a | (apply1 & effect1[DROP]);
-      wire ext_need_b = ext_need_a | (apply1 & effect1[EXT_NEED]);
-      wire ext_done_b = ext_done_a | (apply1 & effect1[EXT_DONE]);
-      wire err_b      = err_a | (apply1 & effect1[ERROR]);
+      wire go_b       = go | (apply0 & effect0[GO]) | (apply1 & effect1[GO]);
+      wire pulled_b   = pulled | (apply0 & effect0[PULL]) | (apply1 & effect1[PULL]);
+      wire dropped_b  = dropped | (apply0 & effect0[DROP]) | (apply1 & effect1[DROP]);
+      wire ext_need_b = ext_need | (apply0 & effect0[EXT_NEED]) | (apply1 & effect1[EXT_NEED]);
+      wire ext_done_b = ext_done | (apply0 & effect0[EXT_DONE]) | (apply1 & effect1[EXT_DONE]);
+      wire err_b      = err | (apply0 & effect0[ERROR]) | (apply1 & effect1[ERROR]);
 
       wire allocated_b = allocated | alloc_sel;
       wire sent_b      = sent | pull_sel;
@@ -285,7 +299,9 @@ module wpm_tracker #(
       assign pull_snooped_term[e]  = pull_sel & snooped;
       assign pull_poison_term[e]   = pull_sel & poison;
       assign pull_done_term[e]     = claim_pull;
-      assign pull_error_term[e]    = pull_sel & err_b;
+      // a pulled entry is never dropped, so its status is error, bogus or ok
+      assign pull_status1_term[e]  = pull_sel & (err_b | snooped);
+      assign pull_status0_term[e]  = pull_sel & err_b;
       assign alloc_done_term[e]    = claim_alloc;
       assign alloc_status1_term[e] = alloc_sel & status1;
       assign alloc_status0_term[e] = alloc_sel & status0;
@@ -295,25 +311,71 @@ module wpm_tracker #(
   endgenerate
 
   // and-or reductions, one selected entry per port, status read only with its done bit
-  assign lane0_repeat    = |lane0_repeat_term;
-  assign lane0_ready     = |lane0_ready_term;
-  assign lane0_done      = |lane0_done_term;
-  assign lane0_status[1] = |lane0_status1_term;
-  assign lane0_status[0] = |lane0_status0_term;
-  assign lane1_repeat    = |lane1_repeat_term;
-  assign lane1_ready     = |lane1_ready_term;
-  assign lane1_done      = |lane1_done_term;
-  assign lane1_status[1] = |lane1_status1_term;
-  assign lane1_status[0] = |lane1_status0_term;
-  assign pull_snooped    = |pull_snooped_term;
-  assign pull_poison     = |pull_poison_term;
-  assign pull_done       = |pull_done_term;
-  // a pulled entry is never dropped, so its status is error or bogus or ok
-  assign pull_status[1]  = pull_status[0] | pull_snooped;
-  assign pull_status[0]  = |pull_error_term;
-  assign alloc_done      = |alloc_done_term;
-  assign alloc_status[1] = |alloc_status1_term;
-  assign alloc_status[0] = |alloc_status0_term;
+  assign lane0_repeat = |lane0_repeat_term;
+  assign lane0_ready  = |lane0_ready_term;
+  assign lane1_repeat = |lane1_repeat_term;
+  assign lane1_ready  = |lane1_ready_term;
+  assign pull_snooped = |pull_snooped_term;
+  assign pull_poison  = |pull_poison_term;
+
+  // completions are reduced and registered in each group, and the groups are joined in the next cycle
+  reg [GROUPS-1:0] pull_found;
+  reg [GROUPS-1:0] pull_found_status1;
+  reg [GROUPS-1:0] pull_found_status0;
+  reg [GROUPS-1:0] lane0_found;
+  reg [GROUPS-1:0] lane0_found_status1;
+  reg [GROUPS-1:0] lane0_found_status0;
+  reg [GROUPS-1:0] lane1_found;
+  reg [GROUPS-1:0] lane1_found_status1;
+  reg [GROUPS-1:0] lane1_found_status0;
+  reg [GROUPS-1:0] alloc_found;
+  reg [GROUPS-1:0] alloc_found_status1;
+  reg [GROUPS-1:0] alloc_found_status0;
+
+  generate
+    for (gi = 0; gi < GROUPS; gi = gi + 1) begin : found
+      localparam FIRST = 64 * gi;
+      localparam SIZE  = (gi == GROUPS - 1) ? ENTRIES - FIRST : 64;
+
+      always @(posedge clk) begin
+        if (reset) begin
+          pull_found[gi]  <= 1'b0;
+          lane0_found[gi] <= 1'b0;
+          lane1_found[gi] <= 1'b0;
+          alloc_found[gi] <= 1'b0;
+        end else begin
+          pull_found[gi]  <= |pull_done_term[FIRST +: SIZE];
+          lane0_found[gi] <= |lane0_done_term[FIRST +: SIZE];
+          lane1_found[gi] <= |lane1_done_term[FIRST +: SIZE];
+          alloc_found[gi] <= |alloc_done_term[FIRST +: SIZE];
+        end
+      end
+
+      always @(posedge clk) begin
+        pull_found_status1[gi]  <= |pull_status1_term[FIRST +: SIZE];
+        pull_found_status0[gi]  <= |pull_status0_term[FIRST +: SIZE];
+        lane0_found_status1[gi] <= |lane0_status1_term[FIRST +: SIZE];
+        lane0_found_status0[gi] <= |lane0_status0_term[FIRST +: SIZE];
+        lane1_found_status1[gi] <= |lane1_status1_term[FIRST +: SIZE];
+        lane1_found_status0[gi] <= |lane1_status0_term[FIRST +: SIZE];
+        alloc_found_status1[gi] <= |alloc_status1_term[FIRST +: SIZE];
+        alloc_found_status0[gi] <= |alloc_status0_term[FIRST +: SIZE];
+      end
+    end
+  endgenerate
+
+  assign pull_done       = |pull_found;
+  assign pull_status[1]  = |pull_found_status1;
+  assign pull_status[0]  = |pull_found_status0;
+  assign lane0_done      = |lane0_found;
+  assign lane0_status[1] = |lane0_found_status1;
+  assign lane0_status[0] = |lane0_found_status0;
+  assign lane1_done      = |lane1_found;
+  assign lane1_status[1] = |lane1_found_status1;
+  assign lane1_status[0] = |lane1_found_status0;
+  assign alloc_done      = |alloc_found;
+  assign alloc_status[1] = |alloc_found_status1;
+  assign alloc_status[0] = |alloc_found_status0;
 
   always @(posedge clk) begin
     if (reset) begin

@@ -17,10 +17,14 @@ module wpm_write_port #(
 
   output wire                  write_want,
   output wire                  write_bank,
-  output wire [7:0]            write_row,
+  input  wire                  write_grant,
+
+  // one copy of the head for each line buffer slice
+  output wire [4:0]            slice_want,
+  output wire [4:0]            slice_bank,
+  output wire [39:0]           slice_row,
   output wire [511:0]          write_data,
   output wire [63:0]           write_byte_en,
-  input  wire                  write_grant,
 
   output reg                   alloc_valid,
   output reg  [8:0]            alloc_index,
@@ -28,7 +32,10 @@ module wpm_write_port #(
   output reg  [8*GROUPS-1:0]   alloc_row,
   output reg  [8*GROUPS-1:0]   alloc_col,
   output reg  [GROUPS-1:0]     alloc_gen,
-  output reg  [GROUPS-1:0]     alloc_poison
+  output reg  [GROUPS-1:0]     alloc_poison,
+
+  output reg                   range_error,
+  output reg  [8:0]            range_index
 );
 
   localparam integer LIMIT_VALUE = ENTRIES;
@@ -39,6 +46,10 @@ module wpm_write_port #(
   reg         write_ptr;
   reg         read_ptr;
   reg  [1:0]  count;
+
+  // copies of read_ptr for the scheduler and for each slice, so that none of them drives the whole block
+  reg         sched_read_ptr;
+  reg  [4:0]  slice_read_ptr;
 
   reg  [8:0]   slot0_index;
   reg          slot0_gen;
@@ -61,8 +72,9 @@ module wpm_write_port #(
   wire       head_poison   = read_ptr ? slot1_poison : slot0_poison;
   wire       head_in_range = read_ptr ? slot1_in_range : slot0_in_range;
 
-  // an index beyond the tracker is taken and dropped
-  wire dequeue = write_grant | (head_valid & ~head_in_range);
+  // an index beyond the tracker is taken, logged and dropped
+  wire head_dropped = head_valid & ~head_in_range;
+  wire dequeue = write_grant | head_dropped;
 
   wire [1:0] count_next = count + {1'b0, enqueue} - {1'b0, dequeue};
 
@@ -103,26 +115,46 @@ module wpm_write_port #(
 
   always @(posedge clk) begin
     if (reset) begin
-      enable_q  <= 1'b0;
-      write_ptr <= 1'b0;
-      read_ptr  <= 1'b0;
-      count     <= 2'd0;
-      wr_ready  <= 1'b0;
+      enable_q       <= 1'b0;
+      write_ptr      <= 1'b0;
+      read_ptr       <= 1'b0;
+      sched_read_ptr <= 1'b0;
+      slice_read_ptr <= 5'd0;
+      count          <= 2'd0;
+      wr_ready       <= 1'b0;
     end else begin
-      enable_q  <= enable;
-      write_ptr <= write_ptr ^ enqueue;
-      read_ptr  <= read_ptr ^ dequeue;
-      count     <= count_next;
-      wr_ready  <= enable_q & (count_next != 2'd2);
+      enable_q       <= enable;
+      write_ptr      <= write_ptr ^ enqueue;
+      read_ptr       <= read_ptr ^ dequeue;
+      sched_read_ptr <= sched_read_ptr ^ dequeue;
+      slice_read_ptr <= slice_read_ptr ^ {5{dequeue}};
+      count          <= count_next;
+      wr_ready       <= enable_q & (count_next != 2'd2);
     end
   end
 
   // bank request from the head
-  assign write_want    = head_valid & head_in_range;
-  assign write_bank    = head_index[0];
-  assign write_row     = head_index[8:1];
-  assign write_data    = read_ptr ? slot1_data : slot0_data;
-  assign write_byte_en = read_ptr ? slot1_byte_en : slot0_byte_en;
+  assign write_want = head_valid & (sched_read_ptr ? slot1_in_range : slot0_in_range);
+  assign write_bank = sched_read_ptr ? slot1_index[0] : slot0_index[0];
+
+  // head line for each slice
+  genvar s;
+
+  generate
+    for (s = 0; s < 5; s = s + 1) begin : slice
+      wire [8:0] index = slice_read_ptr[s] ? slot1_index : slot0_index;
+
+      assign slice_want[s]        = head_valid & (slice_read_ptr[s] ? slot1_in_range : slot0_in_range);
+      assign slice_bank[s]        = index[0];
+      assign slice_row[8*s +: 8]  = index[8:1];
+
+      if (s == 4) begin : byte_enable_slice
+        assign write_byte_en = slice_read_ptr[s] ? slot1_byte_en : slot0_byte_en;
+      end else begin : data_slice
+        assign write_data[128*s +: 128] = slice_read_ptr[s] ? slot1_data[128*s +: 128] : slot0_data[128*s +: 128];
+      end
+    end
+  endgenerate
 
   // allocate in the cycle of the sram write
   wire [GROUPS-1:0] head_group = {{(GROUPS-1){1'b0}}, 1'b1} << head_index[8:6];
@@ -131,9 +163,11 @@ module wpm_write_port #(
     if (reset) begin
       alloc_valid <= 1'b0;
       alloc_hit   <= {GROUPS{1'b0}};
+      range_error <= 1'b0;
     end else begin
       alloc_valid <= write_grant;
       alloc_hit   <= head_group & {GROUPS{write_grant}};
+      range_error <= head_dropped;
     end
   end
 
@@ -143,6 +177,7 @@ module wpm_write_port #(
     alloc_col    <= {GROUPS{8'd1 << head_index[2:0]}};
     alloc_gen    <= {GROUPS{head_gen}};
     alloc_poison <= {GROUPS{head_poison}};
+    range_index  <= head_index;
   end
 
 endmodule
