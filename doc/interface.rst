@@ -16,7 +16,10 @@ The environment need not hold a valid that it raised, and the block never relies
 ``h2d_ready`` serves both lanes, so lane i transfers when ``h2d_valid[i]`` and ``h2d_ready`` are both high.
 
 Every ready output and every other control output is driven straight from a flop.
-Every input of a valid/ready interface lands in a two-entry skid buffer, and ``d2h_ready`` and ``cmp_ready`` go straight into a flop.
+The write request and snoop report inputs land in two-entry skid buffers.
+The H2D inputs go into a single register stage that is loaded every cycle without an enable, and a header in it counts only if a registered copy of ``h2d_ready`` was high with it.
+This stage needs no second entry, because decode takes both lanes every cycle and never stalls.
+``d2h_ready`` and ``cmp_ready`` go straight into a flop.
 The payloads of ``d2h_*`` and ``cmp_*`` come from flops through one 2:1 mux whose select is a flop.
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -35,7 +38,7 @@ The figures below hold in ``func``. In ``shift`` every port has 40% of the 10 ns
      - Input
      - Output
      - Time inside the block
-   * - ``wr_*``, ``cmp_*``, ``snp_*``, ``rst_n``, ``scan_en``
+   * - ``wr_*``, ``cmp_*``, ``snp_*``, ``scan_en``
      - 400 ps
      - 400 ps
      - 1000 − 400 − 30 = 570 ps
@@ -60,6 +63,8 @@ The figures below hold in ``func``. In ``shift`` every port has 40% of the 10 ns
      - 1.8 ns
      - 4000 − 1800 − 120 = 2080 ps, against ``reg_clk``
 
+``rst_n`` and ``reg_rst_n`` have no budget.
+Each enters a two-flop synchronizer, so the path from the pin is bounded at one ``core_clk`` period (1.0 ns) and has no hold check.
 Inputs are driven by BUFx4_ASAP7_75t_L, and every output drives 5 fF.
 
 Write requests
@@ -393,7 +398,7 @@ Clocks, resets and scan
      - 1
      - asynchronous
      -
-     - 400 ps in
+     - 1.0 ns bound
      - Core reset, active low, synchronized by two ``core_clk`` flops
    * - ``reg_clk``
      - in
@@ -407,8 +412,8 @@ Clocks, resets and scan
      - 1
      - asynchronous
      -
-     - 1.8 ns in
-     - Register reset, active low, synchronized by two ``reg_clk`` flops
+     - 1.0 ns bound
+     - Register reset, active low, synchronized by two ``reg_clk`` flops and by two ``core_clk`` flops for the core half of the handshake
    * - ``scan_en``
      - in
      - 1
@@ -534,22 +539,22 @@ A core reset sets the reset values below, and a register reset changes none of t
      - STATUS
      - read only
      - 0
-     - [0] ENABLE, [13:8] pull table occupancy, [21:16] completion queue occupancy. Other bits read 0.
+     - [0] ENABLE, [13:8] pull table occupancy without the push stage, [21:16] completion queue occupancy with the output stage. Other bits read 0.
    * - 0x010
      - ERR_LOG
      - read only, write 1 to clear
      - 0
-     - [31] valid, [30] overflow, [29:28] cause (0 opcode, 1 range, 2 repeat, 3 snoop range), [27] lane, [26:23] opcode, [11:0] CQID, or ``snp_index`` for a snoop range error. The first error is kept and later ones set overflow. Writing 1 to bit 31 clears valid and overflow. Lane and opcode are not specified for a snoop range error.
+     - [31] valid, [30] overflow, [29:28] cause (0 opcode, 1 CQID range, 2 repeat, 3 index range), [27] lane, [26:23] opcode, [11:0] CQID. Cause 3 is a snoop report or a write whose index is at or above ``ENTRIES``, with [27] 0 for a report and 1 for a write, [26:23] 0 and the index in [11:0]. The first error is kept and later ones set overflow. Writing 1 to bit 31 clears the whole register.
    * - 0x014
      - ERR_COUNT
      - read only, any write clears
      - 0
-     - Protocol errors, 32 bits, wrapping. Two errors in one cycle count 2.
+     - Protocol errors. Every error of a cycle counts, up to four (both lanes, a snoop report and a write).
    * - 0x018
      - TIMEOUT_LOG
      - read only, write 1 to clear
      - 0
-     - [31] valid, [30] overflow, [29] allocated, [8:0] index. The first timeout is kept and later ones set overflow. Writing 1 to bit 31 clears valid and overflow.
+     - [31] valid, [30] overflow, [29] allocated, [8:0] index. The first timeout is kept and later ones set overflow. Writing 1 to bit 31 clears the whole register.
    * - 0x01C
      - TIMEOUT_COUNT
      - read only, any write clears
@@ -574,10 +579,11 @@ A core reset sets the reset values below, and a register reset changes none of t
      - DRAIN_COUNT
      - read only, any write clears
      - 0
-     - Responses answered or discarded while ENABLE is 0
+     - Responses answered or discarded while ENABLE is 0, protocol errors not included
 
 Every counter is 32 bits wide and wraps.
-Where two errors arrive in one cycle (one on each lane) lane 0's is logged first, and lane 1's then sets overflow.
+The low byte carries into the upper bytes one cycle later, so a read returns exactly the value that the counter held one core cycle before the read is performed, and no count is lost.
+Where several errors arrive in one cycle, ERR_LOG takes the first in the order lane 0, lane 1, snoop report, write, and the others set overflow.
 
 Requests that meet
 ==================
@@ -598,7 +604,11 @@ Where the table says that the order is free, the testbench accepts every order.
    * - A response and the write on one index
      - A response whose tracker update comes before, in or after the allocation cycle gives the same final state, because allocation merges early bits.
    * - A snoop report and a pull on one index
-     - The beat is bogus exactly when the report transfers at least two cycles before the pull is issued. With the line stored and no contention, a report accepted up to one cycle after the WritePull makes the beat bogus and one accepted two or more cycles after does not.
+     - The beat is bogus exactly when the report transfers at least two cycles before the pull is issued. With the line stored and no contention, a report accepted up to one cycle after the WritePull makes the beat bogus and one accepted two or more cycles after does not. A report that meets the pull port's update of the entry is ignored, so the status is BOGUS only after a bogus beat.
+   * - A snoop report and the completion of its entry
+     - The entry is freed and the report is lost.
+   * - A snoop report and the next request on its index
+     - The report must transfer before the next request on its index completes. A later report is outside the protocol and not tested.
    * - A snoop report and the write on one index
      - A report of the new generation gives snooped whether it comes before, in or after the allocation cycle. A report of the old generation is ignored.
    * - A write and a pull in one bank

@@ -7,7 +7,7 @@ The write-back engine passes in D2H write requests that it has already issued to
 The block stores the line, matches every H2D response to the entry that its CQID names, sends the line on the D2H data channel when the host pulls it, and returns one completion for each request once it has every response it needs and its data has left.
 The accelerator carries two copies, one for each x16 CXL port.
 
-The block is implemented flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with about 50,000 placed cells and ten SRAM macros.
+The block is implemented flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with ten SRAM macros, and was planned at about 50,000 placed cells.
 It takes one line in and sends one line out every cycle (64 GB/s) when the write and the pull of a cycle fall in different banks.
 The ports, their timing and the registers are specified in the interface specification of this repository.
 
@@ -21,7 +21,7 @@ Structure
    * - Module
      - Function
    * - ``wpm_top``
-     - Top level, flat, with the parameter ``ENTRIES`` (512 planned, 384 to 512 accepted).
+     - Top level, flat, with the parameter ``ENTRIES``, which is 384. The specification accepts 384 to 512, and 384 is the accepted size nearest the planned placed count (run synth-01). The index ports stay 9 bits wide.
    * - ``wpm_write_port``
      - Takes one line a cycle into a two-entry skid buffer, writes it into its bank and allocates the entry in the cycle of the SRAM write.
    * - ``wpm_rsp_decode``
@@ -33,7 +33,7 @@ Structure
    * - ``wpm_pull_sched``
      - The pull table, bank arbitration, SRAM read issue against D2H credits, bogus and poison, and the D2H output queue.
    * - ``wpm_completion``
-     - The completion queue (up to four pushes and one pop a cycle) and the ``cmp_*`` output stage.
+     - The completion queue and the ``cmp_*`` output stage.
    * - ``wpm_regs``
      - The ``reg_clk`` side of the register handshake and the core-side registers.
    * - ``wpm_sram_256x128``, ``wpm_sram_256x64``, ``wpm_clock_gate``, ``wpm_sync``, ``wpm_reset_sync``
@@ -140,7 +140,8 @@ Allocation
 A write request is accepted into the write skid buffer, arbitrates for its bank (bank = ``wr_index[0]``) in the next cycle and is written at row ``wr_index[8:1]`` in the cycle after.
 In that cycle the allocate port sets allocated, loads gen from ``wr_gen`` and poison from ``wr_poison``, and keeps every early bit.
 The allocation proceeds even when ``wr_gen`` equals the entry's gen, which is an error of the write-back engine with an outcome that is not specified and not tested.
-A write whose ``wr_index`` is at or above ``ENTRIES`` is outside the protocol (possible only with ``ENTRIES`` below 512), and its outcome is not specified.
+A write whose ``wr_index`` is at or above ``ENTRIES`` is accepted and leaves the skid buffer without a bank grant.
+Nothing is stored or allocated, and the write is logged and counted as an index range error.
 
 Pull table
 ==========
@@ -148,11 +149,14 @@ Pull table
 The pull table holds 32 pulls, each with its index, UQID, a ready bit and a drain flag, in arrival order.
 A pull is ready when it is pushed if its entry is allocated or is allocated in that cycle.
 Otherwise it becomes ready when the allocate port writes its index, which every table entry compares.
-Each cycle the oldest ready pull whose bank is free, for which a D2H credit is free and for which a completion place can be reserved, is issued.
+Each cycle the oldest ready pull whose bank is free and for which a D2H credit is free is issued, provided that the completion queue has room for it (see Completion).
 A pull that waits for its line therefore never holds up the others.
-The table accepts two pushes a cycle and takes ``h2d_ready`` low before it can overflow.
+The tracker update passes each new pull to a two-entry push stage, which enters the table at the end of the next cycle.
+A pull in the push stage can already be issued, as the youngest pull.
 
-Pull table stall threshold (set from the RTL).
+The table accepts two pushes a cycle and takes ``h2d_ready`` low before it can overflow.
+``h2d_ready`` is high in a cycle only if the table held at most 22 pulls in the cycle before while ``h2d_ready`` was high, or at most 24 while it was low.
+Up to 8 pulls can still reach the table after that check (two each in the H2D input register, the decode register and the push stage, and two that transfer in the next cycle), and 2 more when ``h2d_ready`` is high in the cycle of the check, so 32 places are enough.
 
 Bank arbitration
 ================
@@ -169,11 +173,16 @@ D2H credits and output stage
 A pull is issued only against a free D2H credit.
 The credit is held from the issue cycle I until the cycle after the beat transfers, when the registered ``d2h_ready`` shows it left, and it can be reused in that cycle.
 Without backpressure the beat is shown in cycle I + 4 and transfers there, so the credit returns in I + 5 and the loop is 5 cycles.
-The scheduler therefore has five credits and the D2H output queue five entries, so a stream of one line a cycle runs without a bubble, and a stall of ``d2h_ready`` for any number of cycles loses and repeats no beat, because nothing is issued that has no place to land.
+The scheduler therefore has five credits, so a stream of one line a cycle runs without a bubble.
 
-The output flops hold the head beat and the next beat.
-The ports show the next beat when a select flop says that the beat shown in the previous cycle was taken (``d2h_valid`` and ``d2h_ready`` registered, with a copy of the flop for each 128-bit slice), and the head beat otherwise, so the queue itself advances one cycle late.
-The completion output stage is built the same way.
+The D2H output queue has four entries.
+While ``d2h_ready`` is held low the fifth credited beat waits in the SRAM read register, because the bank-mux stage holds its select and the beat's fields until the queue has a free entry.
+A stall of ``d2h_ready`` for any number of cycles therefore loses and repeats no beat, since no beat is issued without a credit.
+
+The first two queue entries hold the head beat and the next beat, and the ports show a 2:1 mux of the two.
+The mux selects the next beat when the beat shown in the previous cycle was taken (``d2h_valid`` and ``d2h_ready`` registered) and the head beat otherwise, so the queue itself advances one cycle late.
+The select is held in 20 registered copies to keep its fanout short: one for every 32 bits of ``d2h_data`` and ``d2h_byte_en``, one for ``d2h_uqid``, ``d2h_bogus`` and ``d2h_poison``, and one for ``d2h_valid``.
+The completion output stage is built the same way with a single select flop.
 
 Beats leave in issue order.
 A beat carries the stored line and byte enables with ``d2h_uqid`` from the pull, ``d2h_poison`` from the entry, and ``d2h_bogus`` set when the beat is bogus (see Snoop reports).
@@ -213,14 +222,27 @@ Pushes of one cycle enter the queue in the order pull, lane 0, lane 1, allocate.
 A completion can be returned before the entry's beat has left the D2H port, because the beat is committed at issue and the row is no longer needed.
 The write-back engine can reuse an index from the cycle after its completion transfers.
 
-The completion queue takes up to four pushes and one pop a cycle and never overflows.
-A pull issue and a write arbitration each reserve a place, and each waits while no place can be reserved.
-``h2d_ready`` goes low while the free places not yet reserved are fewer than the responses that can still push, which are those in the H2D skid buffer and the decode register and those that can still transfer before the registered ``h2d_ready`` falls.
+The completion queue has 32 places and a two-entry output stage, and its occupancy counts both.
+It takes up to four pushes and one pop a cycle and never overflows.
+A completion found by a lane is written into the queue four cycles after its response transferred, and one found by the pull port or the allocate port three cycles after the pull's issue or the write's grant.
+Up to 20 completions can therefore still arrive after a check of the occupancy passes, or 22 when ``h2d_ready`` is high in the cycle of the check.
+Each action below takes place in a cycle only if the occupancy in the cycle before was at most the figure given for the ``h2d_ready`` of that cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Action
+     - ``h2d_ready`` high
+     - ``h2d_ready`` low
+   * - ``h2d_ready`` high
+     - 10
+     - 12
+   * - Pull issue, write grant
+     - 8
+     - 10
+
 When ``cmp_ready`` stays low the queue fills, ``h2d_ready`` falls, and pull issue and allocation stop, and nothing is lost.
-
-Completion queue depth (set from the RTL).
-
-Completion queue ``h2d_ready`` threshold (set from the RTL).
 
 Snoop reports and generations
 =============================
@@ -251,13 +273,21 @@ The write-back engine toggles ``wr_gen`` at every use of an index, so a report c
      - equal to gen
      - ignored (late report for the finished request)
 
-A report for an index at or above ``ENTRIES`` is logged and counted with the cause snoop range.
+A report for an index at or above ``ENTRIES`` is logged and counted as an index range error.
 A snooped bit has no effect on a dropped entry, whose status stays DROPPED.
 
 Let S be the cycle in which a report transfers and I the cycle in which the entry's pull is issued.
 The report sets snooped at the end of S + 2, and the pull port reads snooped in I + 1, so the beat is bogus exactly when S is at most I − 2.
-A report in cycle I − 1 or later leaves the beat clean and the status unaffected, because the status follows the beat.
+A report in cycle I − 1 reaches the entry in the cycle in which the pull port sets sent, and it is ignored, as is every later one.
+BOGUS status therefore always means that a bogus beat was sent.
 With the line stored and no contention a WritePull accepted in cycle H is issued in H + 3, so a report accepted in H + 1 or earlier makes the beat bogus and one accepted in H + 2 or later does not.
+
+A report that reaches the entry in the cycle in which the entry is freed is lost with the entry's other bits, because freeing wins.
+A report that reaches the entry in its allocation cycle is judged against the entry before the allocation, and the allocation keeps the bit that it sets.
+
+A report must reach the block before the next request on its index completes, because one generation bit tells only one reuse apart.
+A later report for generation g would find the entry free with the other generation and be taken as an early report for the request after next.
+The coherence engine guarantees this bound, and the testbench sends no later report.
 
 Timeouts
 ========
@@ -272,7 +302,9 @@ When it finds an entry with age 3 and timed_out clear, it acts as follows.
 
 An entry times out between 2T and 3T + ``ENTRIES`` cycles after its first event unless it completes first.
 The lower bound is two full tick periods after an event just before a tick, and the upper bound is three periods plus one sweep.
-At the reset value T = 4096 and ``ENTRIES`` = 512 that is 8,192 to 12,800 cycles.
+At the reset value T = 4096 and ``ENTRIES`` = 384 that is 8,192 to 12,672 cycles.
+A write to TIMEOUT restarts the tick counter with the new period.
+TIMEOUT should be written only while no entry is active, because the bounds above assume one period over an entry's life.
 
 Resets, enable and drain
 ========================
@@ -295,7 +327,7 @@ No port accepts a transfer while the logic behind it is in reset.
 
 The core half of the register handshake (the request synchronizer, the acknowledge flop and the read data holding register) takes ``reg_rst_n`` synchronized into ``core_clk`` and never ``rst_n``, so a core reset never cuts a handshake phase short.
 
-Cycles from the rise of ``rst_n`` until ``h2d_ready`` and ``snp_ready`` are high, at most (set from the RTL).
+``h2d_ready`` and ``snp_ready`` rise at the third rising edge of ``clk`` after ``rst_n`` rises, or at the fourth when ``rst_n`` rises too close to an edge for the first synchronizer flop to take it.
 
 After a core reset CTRL.ENABLE is 0 and the block drains, because requests that were outstanding at the reset may still be answered by the host.
 While ENABLE is 0 the block behaves as follows.
@@ -304,7 +336,8 @@ While ENABLE is 0 the block behaves as follows.
 * ``snp_ready`` is high, and reports are discarded.
 * H2D responses are accepted. Each that carries a pull is answered with one beat that carries its UQID, with ``d2h_bogus`` = 1, ``d2h_poison`` = 1 and zero data and byte enables. Other responses are discarded.
 * The tracker is not changed and no completion is pushed. Every drained response increments DRAIN_COUNT.
-* The opcode and range checks still log and count errors.
+* A protocol error is still logged and counted. It gives no beat and does not count in DRAIN_COUNT.
+* A snoop report for an index at or above ``ENTRIES`` is discarded without being logged or counted.
 
 Software sets ENABLE once the host has answered every request that was outstanding at the reset, which it can judge from DRAIN_COUNT, and only then can the write-back engine reuse indexes.
 Writing 0 to ENABLE does nothing, and only a core reset clears it.
@@ -329,13 +362,13 @@ With the line stored and no contention, counting the cycle H in which the WriteP
    * - Cycle
      - Work
    * - H
-     - Header transfers into the H2D skid buffer.
+     - Header transfers into the H2D input register, a single stage loaded every cycle and qualified by a registered copy of ``h2d_ready``. It needs no skid buffer, because decode never stalls.
    * - H + 1
      - Decode, and the decoded response is registered with the CQID in replicated flops.
    * - H + 2
-     - Tracker update, and the pull is pushed (ready if the entry is allocated, or is allocated in this cycle).
+     - Tracker update, and the pull enters the push stage (ready if the entry is allocated, or is allocated in this cycle).
    * - H + 3
-     - The oldest ready pull wins its bank, a D2H credit and a completion place, and the SRAM address and enable are registered.
+     - The oldest ready pull wins its bank and a D2H credit, with room in the completion queue, and the SRAM address and enable are registered.
    * - H + 4
      - SRAM access from the registered address. The pull port sets sent and reads snooped and poison.
    * - H + 5
