@@ -66,7 +66,8 @@
       "+test=cases",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=entries"
     ],
     "timescale": "1ns/1ps"
   },
