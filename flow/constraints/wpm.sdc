@@ -49,6 +49,15 @@ if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
 }
 
+# flow mode only
+# The layout leaves scan_en free so that the chains get hold repair, but timed at the core period its
+# 13,500 loads took a tree of about 3,000 buffers from the east edge. Sign-off holds scan_en constant in
+# both modes and the tester switches it only at the 10 ns shift period, so the layout bounds its setup at
+# that period and keeps the single-cycle hold check.
+if {$mode eq "flow"} {
+    set_max_delay 10000 -from [get_ports scan_en]
+}
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
