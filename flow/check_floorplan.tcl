@@ -72,7 +72,8 @@ foreach slice [lsort [dict keys $macros]] {
     if { ![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM" } {
       fail "Macro [$inst getName] is not fixed."
     }
-    if { [$box yMin] != [$core yMin] } {
+    # place_macro may lift a macro by part of a track to set its pins on the tracks
+    if { [$box yMin] < [$core yMin] || [$box yMin] - [$core yMin] > $dbu / 10 } {
       fail "Macro [$inst getName] stands at y [um [$box yMin]], not on the south core edge."
     }
     if { [$box xMin] < [$die xMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax] } {

@@ -46,5 +46,22 @@ export POST_GLOBAL_PLACE_TCL             = $(DESIGN_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL                   = $(DESIGN_DIR)/region_buffers.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(DESIGN_DIR)/place_finish.tcl
 
+# clock tree
+# The flow unsets SDC_FILE before this stage, and cts_finish.tcl reads the
+# constraints again once the tree stands. Unbounded, the builder spends skew on
+# timing; 30 ps keeps the port registers within sign-off's 30 ps of the mean.
+export CONSTRAINTS_FILE       = $(SDC_FILE)
+export PRE_CTS_TCL            = $(DESIGN_DIR)/cts.tcl
+export CTS_ARGS               = -buf_list "BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L" -root_buf BUFx24_ASAP7_75t_L -max_skew 30
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(DESIGN_DIR)/cts_finish.tcl
+
 # timing repair, in ps
 export HOLD_SLACK_MARGIN = 10
+
+# routing
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route.tcl
+
+# final views
+export PRE_FINAL_REPORT_TCL  = $(DESIGN_DIR)/final_report.tcl
+export POST_FINAL_REPORT_TCL = $(DESIGN_DIR)/final_timing.tcl

@@ -125,18 +125,22 @@ foreach slice {0 1 2 3 4} {
   }
   set bank0 [dict get $macros $slice 0]
   set bank1 [dict get $macros $slice 1]
-  $bank0 setOrient MY
-  $bank0 setLocation $x $y
+  # place_macro sets the pins on the routing tracks, which moves the row up by a half track
+  place_macro -macro_name [$bank0 getName] -orientation MY \
+    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
   $bank0 setPlacementStatus FIRM
-  $bank1 setOrient R0
-  $bank1 setLocation [expr { $x + $macro_width + $channel }] $y
+  place_macro -macro_name [$bank1 getName] -orientation R0 \
+    -location [list [expr { double($x + $macro_width + $channel) / $dbu }] [expr { double($y) / $dbu }]]
   $bank1 setPlacementStatus FIRM
 }
 
 check_macros $block
 
 # routing band above the macro row
-set band_bottom [expr { $y + $macro_height }]
+set band_bottom 0
+foreach slice [dict keys $macros] {
+  set band_bottom [expr { max($band_bottom, [[[dict get $macros $slice 0] getBBox] yMax]) }]
+}
 if { [$core yMax] - $band_bottom < 5 * $dbu } {
   utl::error FLW 926 "The core leaves [expr { double([$core yMax] - $band_bottom) / $dbu }] um above the macros for the routing band."
 }

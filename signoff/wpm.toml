@@ -1,10 +1,13 @@
 include = ["signoff/wpm.limits.toml", "signoff/wpm.bumps.toml"]
 design = "design.json"
 
+[vars]
+layout = "pnr"
+
 [files]
 synth = "build/syn/wpm_top.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+def = "build/$layout/final.def"
+gds = "build/$layout/final.gds"
 
 [[mode]]
 name = "func"
@@ -57,3 +60,9 @@ reason = "held by the core side while its acknowledge crosses, loaded into reg_r
 what = "unread_input"
 names = ["reg_wdata[30]", "reg_wdata[29]", "reg_wdata[28]", "reg_wdata[27]", "reg_wdata[26]", "reg_wdata[25]", "reg_wdata[24]"]
 reason = "no register has a writable field in bits 30 to 24"
+
+[power]
+# The specification counts 4 mW for each 256x128 SRAM at one access a cycle; its Liberty already gives
+# about 3.3 mW in the workload (clock pin 2.69 mW, leakage 0.13 mW, data and address pins), so the
+# difference is added. The 256x64's Liberty gives about 3.0 mW, above the 2.5 mW counted, so it stands alone.
+macro_mw.fakeram_256x128 = 0.7
