@@ -18,6 +18,21 @@ PNR_RUN     = $(PNR_ORFS) SHELL='/bin/bash -o pipefail' run
 
 PNR_FLOORPLAN_FILES = $(addprefix flow/,outline.tcl floorplan.tcl line_buffer.tcl netlist_trace.tcl pins.tcl scan_swap.tcl pdn.tcl grid_check.tcl)
 PNR_PLACE_FILES     = $(addprefix flow/,scan_stitch.tcl region_buffers.tcl line_buffer.tcl netlist_trace.tcl grid_check.tcl place_finish.tcl check_constraints.tcl) tools/pnr_repair.tcl
+PNR_CTS_FILES       = $(addprefix flow/,cts.tcl cts_finish.tcl netlist_trace.tcl) tools/pnr_repair.tcl
+PNR_GRT_FILES       = flow/global_route.tcl
+PNR_FINAL_FILES     = $(addprefix flow/,final_report.tcl final_timing.tcl)
+PNR_ECO_FILES       = $(addprefix flow/,eco.tcl netlist_trace.tcl)
+PNR_ECO_RESULTS     = $(PNR_DIR)/orfs/results/asap7/wpm/eco
+
+# copies of a variant's final views, $(1), beside the stage databases
+define pnr_views
+	cp $(1)/6_final.odb $(PNR_DIR)/final.odb
+	cp $(1)/6_final.def $(PNR_DIR)/final.def
+	cp $(1)/6_final.gds $(PNR_DIR)/final.gds
+	cp $(1)/6_final.v $(PNR_DIR)/final.v
+	cp $(1)/6_final.spef $(PNR_DIR)/final.spef
+	cp $(1)/6_final.sdc $(PNR_DIR)/final.sdc
+endef
 
 # A stage's .hash file is rewritten only when the content of its inputs, $(1),
 # or the router's version changes, so make redoes the stage only then.
@@ -27,7 +42,7 @@ define pnr_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: pnr-floorplan pnr-place pnr-cts pnr-route pnr-final pnr-check pnr-picture pnr-bumps pnr-ir pnr-force
+.PHONY: pnr-floorplan pnr-place pnr-cts pnr-grt pnr-route pnr-final pnr-eco pnr-final-picture pnr-check pnr-picture pnr-bumps pnr-ir pnr-force
 pnr-force:
 
 # netlist and constraints into the flow's database
@@ -70,9 +85,9 @@ $(PNR_DIR)/place.odb: $(PNR_DIR)/place.hash
 
 pnr-place: $(PNR_DIR)/place.odb
 
-# clock tree, routing and the final views
+# clock tree and the repair behind it
 $(PNR_DIR)/cts.hash: $(PNR_DIR)/place.odb pnr-force
-	$(call pnr_stamp,$< $(PNR_CONFIG))
+	$(call pnr_stamp,$< $(PNR_CONFIG) $(PNR_SDC) $(PNR_CTS_FILES))
 
 $(PNR_DIR)/cts.odb: $(PNR_DIR)/cts.hash
 	$(PNR_ORFS) do-cts
@@ -80,25 +95,52 @@ $(PNR_DIR)/cts.odb: $(PNR_DIR)/cts.hash
 
 pnr-cts: $(PNR_DIR)/cts.odb
 
-$(PNR_DIR)/route.hash: $(PNR_DIR)/cts.odb pnr-force
+# global routing with its repair, judged before detailed routing
+$(PNR_DIR)/grt.hash: $(PNR_DIR)/cts.odb pnr-force
+	$(call pnr_stamp,$< $(PNR_CONFIG) $(PNR_GRT_FILES))
+
+$(PNR_DIR)/grt.odb: $(PNR_DIR)/grt.hash
+	$(PNR_ORFS) do-5_1_grt
+	cp $(PNR_RESULTS)/5_1_grt.odb $@
+
+pnr-grt: $(PNR_DIR)/grt.odb
+
+# detailed routing and filler cells
+$(PNR_DIR)/route.hash: $(PNR_DIR)/grt.odb pnr-force
 	$(call pnr_stamp,$< $(PNR_CONFIG))
 
 $(PNR_DIR)/route.odb: $(PNR_DIR)/route.hash
-	$(PNR_ORFS) do-route
+	$(PNR_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(PNR_RESULTS)/5_route.odb $@
 
 pnr-route: $(PNR_DIR)/route.odb
 
+# final database, DEF, netlist, SPEF and GDS
 $(PNR_DIR)/final.hash: $(PNR_DIR)/route.odb pnr-force
-	$(call pnr_stamp,$< $(PNR_CONFIG))
+	$(call pnr_stamp,$< $(PNR_CONFIG) $(PNR_FINAL_FILES))
 
 $(PNR_DIR)/final.odb: $(PNR_DIR)/final.hash
 	$(PNR_ORFS) do-finish do-gds
-	cp $(PNR_RESULTS)/6_final.odb $@
-	cp $(PNR_RESULTS)/6_final.def $(PNR_DIR)/final.def
-	cp $(PNR_RESULTS)/6_final.gds $(PNR_DIR)/final.gds
+	$(call pnr_views,$(PNR_RESULTS))
 
 pnr-final: $(PNR_DIR)/final.odb
+
+# An ECO round on the routed design: incremental global route, repair, detailed
+# route and fill in a flow variant of its own, whose final views then replace
+# those of pnr-final. It is stamped on the flow's own final database, so that
+# it reruns when that changes and not on its own output.
+$(PNR_DIR)/eco.hash: $(PNR_DIR)/final.odb pnr-force
+	$(call pnr_stamp,$(PNR_RESULTS)/6_final.odb $(PNR_CONFIG) $(PNR_ECO_FILES))
+
+$(PNR_DIR)/eco.odb: $(PNR_DIR)/eco.hash
+	mkdir -p $(PNR_ECO_RESULTS)
+	$(PNR_RUN) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+	  ODB_FILE=$(abspath $(PNR_RESULTS))/6_final.odb SDC_FILE=$(abspath $(PNR_RESULTS))/6_final.sdc
+	$(PNR_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(PNR_ECO_RESULTS)/6_final.odb $@
+	$(call pnr_views,$(PNR_ECO_RESULTS))
+
+pnr-eco: $(PNR_DIR)/eco.odb
 
 # floorplan and scan targets, on the floorplan and on the placed design
 pnr-check: $(PNR_DIR)/floorplan.odb $(PNR_DIR)/place.odb
@@ -112,6 +154,13 @@ pnr-picture: $(PNR_DIR)/place.odb
 	QT_QPA_PLATFORM=offscreen $(PNR_RUN) OPENROAD_EXE=$(PNR_VIEWER) \
 	  RUN_SCRIPT=$(abspath flow/picture.tcl) RUN_LOG_NAME_STEM=picture \
 	  DEF_FILE=$(abspath $(PNR_DIR))/place.def IMAGE_FILE=$(abspath $(PNR_DIR))/place.png
+
+$(PNR_DIR)/final.png: $(PNR_DIR)/final.def
+	QT_QPA_PLATFORM=offscreen $(PNR_RUN) OPENROAD_EXE=$(PNR_VIEWER) \
+	  RUN_SCRIPT=$(abspath flow/picture.tcl) RUN_LOG_NAME_STEM=picture_final \
+	  DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $@)
+
+pnr-final-picture: $(PNR_DIR)/final.png
 
 # bump map and sign-off's feed points, committed with their generator
 pnr-bumps: $(PNR_DIR)/floorplan.odb
