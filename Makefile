@@ -8,7 +8,7 @@ include tools/tools.mk
 .PHONY: help model bench mutants early ci signoff
 
 help:
-	@echo "make bench            testbench runs as sign-off makes them (lock, design, bench)"
+	@echo "make bench            testbench runs and coverage as sign-off makes them"
 	@echo "make mutants          mutant runs of the testbench"
 	@echo "make model            protocol and pipeline models (outside CI)"
 	@echo "make synth            synthesis and cell count"
@@ -17,13 +17,15 @@ help:
 	@echo "make check-floorplan  placed design against the floorplan and scan targets"
 	@echo "make early            sign-off's early checks on the placed design"
 	@echo "make ci               what CI runs"
-	@echo "make signoff          full rebuild and sign-off"
+	@echo "make final            clock tree, routing, ECO and GDS"
+	@echo "make views            hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC"
+	@echo "make signoff          full rebuild, sign-off and the project's own checks"
 
 model:
 	$(MAKE) -C model
 
 bench:
-	signoff run signoff/wpm.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run signoff/wpm.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/bench
 
 mutants:
 	signoff run signoff/wpm.toml --only mutants --out $(BUILD)/signoff/mutants
@@ -33,3 +35,9 @@ early: place
 
 ci:
 	bash .ci/checks
+
+# Rebuilds every result from the sources, runs the whole sign-off and then the
+# project's own checks of what sign-off does not measure.
+signoff: synth final views
+	signoff run signoff/wpm.toml --out $(BUILD)/signoff/wpm
+	$(MAKE) scan-final xstate-final targets-final equivalence-final

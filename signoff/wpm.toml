@@ -62,7 +62,18 @@ names = ["reg_wdata[30]", "reg_wdata[29]", "reg_wdata[28]", "reg_wdata[27]", "re
 reason = "no register has a writable field in bits 30 to 24"
 
 [power]
-# The specification counts 4 mW for each 256x128 SRAM at one access a cycle; its Liberty already gives
-# about 3.3 mW in the workload (clock pin 2.69 mW, leakage 0.13 mW, data and address pins), so the
-# difference is added. The 256x64's Liberty gives about 3.0 mW, above the 2.5 mW counted, so it stands alone.
-macro_mw.fakeram_256x128 = 0.7
+# The specification counts 4 mW for each 256x128 SRAM at one access a cycle. Its Liberty gives 2.85 mW
+# in the workload (2.70 mW on the clock pin, 0.13 mW leakage, the rest on data and address pins; run
+# final-01), so the difference of 1.15 mW is added. The 256x64's Liberty gives 2.84 mW, above the 2.5 mW
+# counted, so it stands alone.
+macro_mw.fakeram_256x128 = 1.15
+
+[[allow]]
+what = "unread_input"
+names = ["h2d_header[16]", "h2d_header[17]", "h2d_header[30]", "h2d_header[31]", "h2d_header[48]", "h2d_header[49]", "h2d_header[62]", "h2d_header[63]"]
+reason = "RSP_PRE, a performance hint, and the two reserved bits of each header lane are ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["cmp_status[2]"]
+reason = "status codes 4 to 7 are never produced"
