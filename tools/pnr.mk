@@ -42,7 +42,8 @@ define pnr_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: pnr-floorplan pnr-place pnr-cts pnr-grt pnr-route pnr-final pnr-eco pnr-final-picture pnr-check pnr-picture pnr-bumps pnr-ir pnr-force
+
+.PHONY: pnr-check-bad pnr-floorplan pnr-place pnr-cts pnr-grt pnr-route pnr-final pnr-eco pnr-final-picture pnr-check pnr-picture pnr-bumps pnr-ir pnr-force
 pnr-force:
 
 # netlist and constraints into the flow's database
@@ -148,6 +149,16 @@ pnr-check: $(PNR_DIR)/floorplan.odb $(PNR_DIR)/place.odb
 	  DEF_FILE=$(abspath $(PNR_DIR))/floorplan.def
 	$(PNR_RUN) RUN_SCRIPT=$(abspath flow/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_place \
 	  DEF_FILE=$(abspath $(PNR_DIR))/place.def
+
+# the same check must reject a placed design with one macro turned away from its channel
+pnr-check-bad: $(PNR_DIR)/place.odb
+	sed -f tests/cases/macro_rotated.sed $(PNR_DIR)/place.def > $(PNR_DIR)/macro_rotated.def
+	cmp -s $(PNR_DIR)/place.def $(PNR_DIR)/macro_rotated.def && { echo "the bad input was not made"; exit 1; } || true
+	if $(PNR_RUN) RUN_SCRIPT=$(abspath flow/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_rotated \
+	  DEF_FILE=$(abspath $(PNR_DIR))/macro_rotated.def > $(PNR_DIR)/check_rotated.log 2>&1; then \
+	  echo "the floorplan check passed a rotated macro"; exit 1; fi
+	grep -q "FLW-0990" $(PNR_DIR)/check_rotated.log
+	@echo "the floorplan check rejects the rotated macro, as it must"
 
 # the layout picture, drawn by the open viewer from the DEF
 pnr-picture: $(PNR_DIR)/place.odb

@@ -5,16 +5,19 @@ include tools/pnr.mk
 include tools/netlist.mk
 include tools/scan.mk
 include tools/targets.mk
+include tools/views.mk
 
-.PHONY: equivalence floorplan place cts route final check-floorplan picture bumps ir
+.PHONY: equivalence floorplan place cts route final check-floorplan check-floorplan-bad picture bumps ir views
 
 equivalence: eqcheck
 floorplan: pnr-floorplan
 place: pnr-place
 cts: pnr-cts
 route: pnr-route
-final: pnr-final
+final: pnr-eco
 check-floorplan: pnr-check
 picture: pnr-picture
 bumps: pnr-bumps
 ir: pnr-ir
+check-floorplan-bad: pnr-check-bad
+views: pnr-views
