@@ -44,6 +44,15 @@ if { $margin % $site_width != 0 || ($aspect * $row_height) != int($aspect * $row
 set core_dbu [expr { ($cell_area + $macro_area) / $utilization * $dbu * $dbu }]
 set core_height [expr { (-8.0 * $margin + sqrt(64.0 * $margin * $margin + 20.0 * $core_dbu)) / 10.0 }]
 set rows [expr { round($core_height / $row_height) }]
+
+# The outline is frozen with the RTL: 354 rows, a die of 488.700 x 97.740 um, from 9,690 um2 of
+# cells with scan and 12,640 um2 of macros at 48% (run final-01). Later netlists keep it, and the
+# utilization that they give is printed below.
+set frozen_rows 354
+if { $rows != $frozen_rows } {
+  utl::warn FLW 913 "This netlist alone would take $rows rows; the frozen outline keeps $frozen_rows."
+}
+set rows $frozen_rows
 set height [expr { $rows * $row_height + 2 * $margin }]
 set width [expr { int($aspect * $height) }]
 
@@ -52,5 +61,7 @@ proc microns { value } {
 }
 set ::env(DIE_AREA) "0 0 [microns $width] [microns $height]"
 set ::env(CORE_AREA) "[microns $margin] [microns $margin] [microns [expr { $width - $margin }]] [microns [expr { $height - $margin }]]"
-utl::info FLW 911 [format "Die %s um, core %s um: cells with scan %.0f um2, macros %.0f um2, %d rows of %d sites." \
-  $::env(DIE_AREA) $::env(CORE_AREA) $cell_area $macro_area $rows [expr { ($width - 2 * $margin) / $site_width }]]
+set core_area [expr { double($width - 2 * $margin) * ($height - 2 * $margin) / ($dbu * $dbu) }]
+utl::info FLW 911 [format "Die %s um, core %s um: cells with scan %.0f um2, macros %.0f um2, %d rows of %d sites, %.1f%% utilization." \
+  $::env(DIE_AREA) $::env(CORE_AREA) $cell_area $macro_area $rows [expr { ($width - 2 * $margin) / $site_width }] \
+  [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]]
