@@ -20,6 +20,31 @@ proc fail { message } {
   lappend failures $message
   puts "FAIL: $message"
 }
+# whether an input port lies within four gates of the pin's net
+proc reaches_input { iterm } {
+  set pins [list $iterm]
+  for { set depth 0 } { $depth < 4 && $pins ne "" } { incr depth } {
+    set further {}
+    foreach pin $pins {
+      set net [$pin getNet]
+      if { $net eq "NULL" } {
+        continue
+      }
+      foreach bterm [$net getBTerms] {
+        if { [$bterm getIoType] eq "INPUT" } {
+          return 1
+        }
+      }
+      set driver [driver_of $net]
+      if { $driver ne "" && ![[[$driver getInst] getMaster] isSequential] } {
+        lappend further {*}[signal_inputs [$driver getInst]]
+      }
+    }
+    set pins $further
+  }
+  return 0
+}
+
 proc um { value } {
   return [format %.2f [expr { double($value) / [[ord::get_db_block] getDefUnits] }]]
 }
@@ -289,6 +314,10 @@ if { $placed } {
     if { $length > 0 } {
       set clock [clock_port [$last findITerm CLK]]
       foreach source [data_sources [$last findITerm D]] {
+        # a port seen here can be the chain's own scan_out on a hold loop; only inputs count
+        if { $source eq "port" && ![reaches_input [$last findITerm D]] } {
+          continue
+        }
         if { $source eq "port" || ([$source findITerm CLK] ne "NULL"
                                    && [clock_port [$source findITerm CLK]] ne $clock) } {
           fail "Chain $index ends on [$last getName], which may be a synchronizer's first stage."
