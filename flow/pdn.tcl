@@ -24,7 +24,7 @@ add_pdn_stripe -grid core -layer M9 -width 1.5 -pitch $pitch -offset $offset_x -
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4 -max_columns 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Over the SRAMs M5 ties the macros' M4 rails and is wide, since no bus crosses
@@ -35,4 +35,4 @@ add_pdn_stripe -grid sram -layer M5 -width 0.984 -pitch 4.0 -offset 0.5
 add_pdn_stripe -grid sram -layer M6 -width 0.544 -pitch $pitch -offset [expr { $offset_y + $pitch / 4 }]
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4 -max_columns 4
