@@ -438,32 +438,35 @@ Floorplan
 =========
 
 The outline is a 5:1 rectangle whose area is the synthesized cell area with scan flops plus the macro area, divided by the starting utilization of 48%.
-It is fixed at RTL freeze and then joins the specification's limits.
-The trial figures below rest on about 8,000 um² of synthesized cells, which is an estimate.
+It was fixed at RTL freeze from the netlist of run final-01, and later netlists keep it.
+The RTL is frozen as of commit 8ab069d. A later change to it needs its reason from a report, a review finding or a failing test.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 66
 
    * - Quantity
-     - Derivation
+     - Value and derivation
    * - Macro area
-     - 8 × 16.72 × 84.0 + 2 × 16.72 × 42.0 = 11,235.8 + 1,404.5 = 12,640 um²
-   * - Core area (estimate)
-     - (8,000 + 12,640) / 0.48 = 43,000 um²
-   * - Height and width
-     - √(43,000 / 5) = 92.7 um, rounded to 93 um, and 5 × 92.7 = 463.7 um, rounded to 464 um
+     - 8 × 16.72 × 84.0 + 2 × 16.72 × 42.0 = 12,640 um²
+   * - Cells with scan flops
+     - 9,690 um² (run final-01, every flop counted at the size of its scan twin)
+   * - Core area
+     - (9,690 + 12,640) / 0.48 = 46,521 um², taken as 354 rows of 0.27 um: 486.54 × 95.58 = 46,503 um²
+   * - Die
+     - 488.70 × 97.74 um = 47,766 um², 5:1, with the core 1.08 um (four rows) inside it on every side so that the edge rails and the SRAM grid halos stay inside the die
    * - Slice width
-     - 2 × 16.72 + 20 = 53.44 um
+     - 2 × 16.72 + 19.98 = 53.42 um, with a 19.98 um channel
    * - Macro row
-     - 5 × 53.44 = 267.2 um
-   * - Control region width
-     - 464 − 15 − 267.2 = 181.8 um, with a 15 um register column at the west end
+     - slices 0 and 1 from x = 21.06 um, slices 2, 3 and byte enables from x = 327.36 um
+   * - Control region
+     - 128.80 to 327.36 um, 198.6 um wide
+   * - Register column
+     - 19.98 um at the west end
 
-The core fills the die, and the grid needs no ring because M8 and M9 cover the whole block.
 The signal macros are fakeram_256x128 (16.72 × 84.0 um) and fakeram_256x64 (16.72 × 42.0 um), with pins on one long edge in M4 and obstructions on M1 to M4.
-They stand upright, flush with the south core edge, and form five slices (data 0 to 3 and byte enables).
-In each slice the bank 0 macro is mirrored (MY, pins east) and the bank 1 macro is not (R0, pins west), so both face a channel of 20 um between them.
+They stand upright, flush with the south core edge and on the M4 track grid, and form five slices (data 0 to 3 and byte enables).
+In each slice the bank 0 macro is mirrored (MY, pins east) and the bank 1 macro is not (R0, pins west), so both face the channel between them.
 The channel holds that slice's write data fanout, the read registers, the bank mux, the D2H output flops and the hold buffers of the SRAM inputs.
 Slices abut back to back.
 
@@ -475,23 +478,22 @@ Slices abut back to back.
      - x (um)
      - Contents
    * - Register column
-     - 0 to 15
-     - ``wpm_regs`` beside the west pins. It is 15 um wide so that its rows beside the slice 0 macro are long enough for well taps.
+     - 1.08 to 21.06
+     - ``wpm_regs`` beside the west pins, wide enough for well taps in its rows beside the slice 0 macro
    * - Slice 0, slice 1
-     - 15.0 to 121.88
+     - 21.06 to 127.90
      - Data 0 and data 1
    * - Control region
-     - 121.88 to 303.68
+     - 128.80 to 327.36
      - Tracker in the middle, response decode and the pull scheduler toward the south pins, write port control and completion toward the north pins
    * - Slice 2, slice 3, byte enables
-     - 303.68 to 464.0
+     - 327.36 to 487.62
      - Data 2, data 3 and the byte enable slice
 
-These x positions are trial figures that follow the trial outline.
-The farthest SRAM pins (slice 0 bank 0 at x = 31.72 um and the byte enable slice bank 1 at x = 447.28 um) lie 415.6 um apart, so any scheduler position is at least 208 um in x from one of them and about 250 um in routing.
-Cross-block control is budgeted at 250 um.
-A band of 9 um above the macro row (93 − 84) is blocked for placement and kept for routing.
-Above the byte enable macros, which are 42 um tall, the band starts at 42 um and the space above it holds cells.
+The farthest SRAM pins (slice 0 bank 0 and the byte enable slice bank 1) lie about 440 um apart, so any scheduler position is over 200 um in x from one of them.
+The SRAM address and enables are therefore registered after arbitration and cross the block in a cycle of their own (see Pipeline).
+The band above the macro row, from the macro tops to the core edge, is blocked for placement and kept for routing.
+Above the byte enable macros, which are 42 um tall, the space holds cells.
 
 Each slice's write data or byte enable pins lie on the north edge above its channel, and its D2H data or byte enable pins on the south edge below it, so each 128-bit bus runs straight through its channel.
 Pins on the north and south edges use M5, and pins on the west and east edges use M4.
@@ -529,74 +531,10 @@ The cells are estimated at 28 mW, so the block draws about 65 mW and 65 / 0.7 = 
 Sign-off adds the difference between the requirements' SRAM figure and the Liberty figure to each macro, and where the Liberty figure is higher it stands alone.
 
 Bumps lie on a 50 um grid whose first point is at (25, 25) um from the die's lower-left corner, with VDD where the column and row numbers add to an even number and VSS elsewhere.
-On the 464 × 93 um die that gives nine columns (x = 25 to 425 um) and two rows (y = 25 and 75 um), so 18 bumps and nine a rail, about 92.9 / 9 = 10.3 mA each (estimate).
-Every column holds one bump of each rail, and each bump serves its column's band of the die for its rail.
-At uniform current density a band of 50 um draws 92.9 × 50 / 464 = 10.0 mA, and the east band (400 to 464 um) draws 92.9 × 64 / 464 = 12.8 mA (estimates).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 14 18 18 18 18
-
-   * - Column
-     - x (um)
-     - Bump at y = 25 um
-     - Bump at y = 75 um
-     - Band (um)
-     - Current per bump (estimate)
-   * - 0
-     - 25
-     - VDD
-     - VSS
-     - 0 to 50
-     - 10.0 mA
-   * - 1
-     - 75
-     - VSS
-     - VDD
-     - 50 to 100
-     - 10.0 mA
-   * - 2
-     - 125
-     - VDD
-     - VSS
-     - 100 to 150
-     - 10.0 mA
-   * - 3
-     - 175
-     - VSS
-     - VDD
-     - 150 to 200
-     - 10.0 mA
-   * - 4
-     - 225
-     - VDD
-     - VSS
-     - 200 to 250
-     - 10.0 mA
-   * - 5
-     - 275
-     - VSS
-     - VDD
-     - 250 to 300
-     - 10.0 mA
-   * - 6
-     - 325
-     - VDD
-     - VSS
-     - 300 to 350
-     - 10.0 mA
-   * - 7
-     - 375
-     - VSS
-     - VDD
-     - 350 to 400
-     - 10.0 mA
-   * - 8
-     - 425
-     - VDD
-     - VSS
-     - 400 to 464
-     - 12.8 mA
+On the 488.7 × 97.74 um die that gives ten columns (x = 25 to 475 um) and two rows (y = 25 and 75 um), so 20 bumps and ten a rail.
+Every column holds one bump of each rail, so the current of a 50 um band of the die flows to one bump of each net.
+At the workload's power of run final-01, 58.2 mW or 83 mA at 0.7 V, that is about 8.3 mA a bump.
+flow/bumps.tcl writes the bump file flow/bumps.csv and the feed points that sign-off uses from the outline.
 
 The grid is built in the layers below.
 M8 and M9 carry no signals and take the lateral current, M5 and M6 stay narrow where the buses run (the channels, the control region and the register column), and wide straps are used only over the macro bodies, which the buses do not cross.
@@ -611,7 +549,7 @@ M8 and M9 carry no signals and take the lateral current, M5 and M6 stay narrow w
      - Over macro bodies
    * - M9
      - vertical
-     - 2.0 um straps with 1.0 um gaps, VDD and VSS alternating, so each net repeats every 6.0 um
+     - 1.5 um straps, VDD and VSS alternating every 2.5 um, so each net repeats every 5.0 um
      - same
    * - M8
      - horizontal
@@ -623,20 +561,20 @@ M8 and M9 carry no signals and take the lateral current, M5 and M6 stay narrow w
      - via stacks only
    * - M6
      - horizontal
-     - 0.288 um straps, each net every 10.8 um
-     - 0.544 um straps, each net every 5.4 um, leaving tracks for the bank controls along the macro row
+     - 0.288 um straps in the gaps between the M8 straps, each net every 5.0 um
+     - 0.544 um straps, each net every 5.0 um, leaving tracks for the bank controls along the macro row
    * - M5
      - vertical
-     - 0.12 um straps, each net every 10.8 um
-     - 0.984 um straps, each net every 5.4 um, tied to the SRAM M4 rails
+     - 0.12 um straps in pairs every 5.4 um
+     - 0.984 um straps every 4.0 um, tied to the SRAM M4 rails
    * - M1, M2
      - horizontal
      - 0.018 um followpins on every row boundary
      - none
 
 Each bump is fed at points on every strap of its own net under its pad, not at one point.
-The pad footprint is taken as 20 × 20 um, which holds three M8 and three M9 straps of each net.
-Via stacks from M8 to M5 stand at every crossing of M8 with an M5 strap of the same net, with at least two cuts per level in the cell regions and four over the macros.
+The pad footprint is taken as 16 × 16 um, which holds three M8 and three M9 straps of each net, fed at twelve points a bump.
+Via stacks from M8 to M5 stand at every crossing of M8 with an M5 strap of the same net, with at most four rows and four columns of cuts, because a wider stack would leave M6 and M7 landing pads over the layers' 0.64 um maximum width.
 
 The budget is split per layer as follows.
 The drop estimates use the sheet and via resistances that sign-off applies to ASAP7 (M1 1.268, M2 0.832, M5 0.463, M6 0.380, M7 to M9 0.401 ohm per square, V1 to V3 17.2, V4 and V5 11.8, V6 and V7 8.2 and V8 6.3 ohm per cut), and every one of them is an estimate.
@@ -667,5 +605,5 @@ The drop estimates use the sheet and via resistances that sign-off applies to AS
      - 16.8 mV
      - 2.4% of 0.7 V.
 
-The IR drop is estimated on the trial floorplan before the outline is frozen, and that run in runs/ replaces the estimates above.
+These estimates were made for the trial grid. The trial floorplan's IR estimate (run ir-01) read 1.43% on VDD at 72 mW, and sign-off's static drop on the routed design fed at the bumps (run final-01) read 0.74% (5.2 mV) at 58.2 mW, both estimates since they rest on the SRAMs' stated power.
 The project writes the bump file and the grid description from the outline, and an IR report at 1.25 times the load.
