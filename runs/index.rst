@@ -49,3 +49,13 @@ Every figure that rests on the SRAMs' typical-only Liberty is an estimate.
      - n/a
      - n/a
      - n/a
+   * - `final-01 <final-01.rst>`_
+     - 8ab069d
+     - GDS, whole sign-off (FAIL: drc, structure, record)
+     - +115.6 (func SS, extracted)
+     - 0
+     - +9.3
+     - 0
+     - 855 (M6.W.2, M7.W.2 in 98 of 490 windows)
+     - 79,786
+     - 10,938
