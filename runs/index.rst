@@ -59,3 +59,13 @@ Every figure that rests on the SRAMs' typical-only Liberty is an estimate.
      - 855 (M6.W.2, M7.W.2 in 98 of 490 windows)
      - 79,786
      - 10,938
+   * - `final-02 <final-02.rst>`_
+     - 83f5d76
+     - GDS, whole sign-off (PASS)
+     - +58.6 (func SS, extracted)
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 77,325
+     - 10,761
