@@ -14,7 +14,7 @@ These notes cover what the chip must provide and respect at the boundary.
 Hand-off views
 ==============
 
-``make views`` builds the views below from the routed block.
+``make views`` builds the views below from the routed block into build/pnr/views/ (wpm_top.gds, .lef, .v, .spef, .sdc and wpm_top_SS.lib, wpm_top_TT.lib, wpm_top_FF.lib).
 The stages before it can also be run one by one (``make synth``, ``make floorplan``, ``make place``, ``make cts``, ``make route`` and ``make final``).
 
 .. list-table::
@@ -28,13 +28,13 @@ The stages before it can also be run one by one (``make synth``, ``make floorpla
    * - LEF abstract
      - The outline, the signal pins with their layers, the VDD and VSS pins on M8 and M9, and the obstructions of the routed block.
    * - Liberty timing models
-     - One model for each sign-off corner (SS at 0.63 V and 100 C, and FF).
+     - One model for each corner (SS at 0.63 V and 100 C, TT and FF), each written with only its corner loaded and without the ports' driving cells. The models leave out the bounds on the crossings between the two clocks.
    * - Routed netlist
      - Verilog of the routed block, with the scan flops, the stitched chains, the clock tree and the hold buffers, and the SRAMs as macro instances.
    * - SPEF
      - The parasitics extracted from the routed block, one RC set for both corners.
    * - SDC
-     - The block's constraints for the ``func`` and ``shift`` modes.
+     - The block's constraints in the ``func`` mode as sign-off reads them; the source in flow/constraints/wpm.sdc holds both modes.
 
 The SRAM Liberty has a typical view only, so every timing figure of a path through an SRAM is an estimate, and the block's own constraints derate the SRAMs by 10%.
 
