@@ -75,6 +75,8 @@ The project's own checks on this layout, run by make signoff:
    * - Placed cells against 50,000
      - 77,325, MISS (open in signoff/pending)
 
-Not checked here: the deck on the other 392 windows of the die (the grid's widest M6 and M7
-shapes were measured over the whole floorplan at 0.544 and 0.266 um), and figures that rest
-on the SRAMs' typical-only Liberty, which are estimates.
+A second draw of the deck's windows (``--only drc --seed 2``, another 98 windows) also
+passed with no marker outside the rules that stock blocks break. The rest of the die's 490
+windows were not checked by the deck; the grid's widest M6 and M7 shapes were measured over
+the whole floorplan at 0.544 and 0.266 um. Figures that rest on the SRAMs' typical-only
+Liberty are estimates.
