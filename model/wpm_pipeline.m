@@ -162,7 +162,7 @@ var
   write_input: write_choice_t;
   snoop_input: snoop_choice_t;
 
--- helpers
+-- procedures
 
 function bank(i: index_t): gen_t;
 begin
