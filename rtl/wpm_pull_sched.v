@@ -434,25 +434,56 @@ module wpm_pull_sched #(
 
   assign queue_beat[BEAT*QUEUE +: BEAT] = {BEAT{1'b0}};
 
+  // A queue entry spans the whole strip, so each region of the floorplan gets a gate of its own:
+  // data 0 and 1 west of the control region, data 2 and 3 and the byte enables east of it, and
+  // the beat's own fields in it.
   generate
     for (j = 0; j < QUEUE; j = j + 1) begin : queue
-      reg  [BEAT-1:0] beat;
-      wire            slot_clk;
+      reg  [255:0]    beat_west;
+      reg  [319:0]    beat_east;
+      reg  [13:0]     beat_fields;
+      wire            west_clk;
+      wire            east_clk;
+      wire            fields_clk;
+      wire            slot_enable = load_here[j] | (d2h_taken & valid_shifted[j]);
+      wire [BEAT-1:0] beat_next = load_here[j] ? incoming : queue_beat[BEAT*(j+1) +: BEAT];
 
       assign load_here[j] = beat3_valid & (position == j);
 
-      wpm_clock_gate u_gate (
+      wpm_clock_gate u_west_gate (
         .clk     (clk),
-        .enable  (load_here[j] | (d2h_taken & valid_shifted[j])),
+        .enable  (slot_enable),
         .scan_en (scan_en),
-        .gclk    (slot_clk)
+        .gclk    (west_clk)
       );
 
-      always @(posedge slot_clk) begin
-        beat <= load_here[j] ? incoming : queue_beat[BEAT*(j+1) +: BEAT];
+      wpm_clock_gate u_east_gate (
+        .clk     (clk),
+        .enable  (slot_enable),
+        .scan_en (scan_en),
+        .gclk    (east_clk)
+      );
+
+      wpm_clock_gate u_fields_gate (
+        .clk     (clk),
+        .enable  (slot_enable),
+        .scan_en (scan_en),
+        .gclk    (fields_clk)
+      );
+
+      always @(posedge west_clk) begin
+        beat_west <= beat_next[255:0];
       end
 
-      assign queue_beat[BEAT*j +: BEAT] = beat;
+      always @(posedge east_clk) begin
+        beat_east <= beat_next[575:256];
+      end
+
+      always @(posedge fields_clk) begin
+        beat_fields <= beat_next[589:576];
+      end
+
+      assign queue_beat[BEAT*j +: BEAT] = {beat_fields, beat_east, beat_west};
     end
   endgenerate
 

@@ -78,39 +78,90 @@ module wpm_write_port #(
 
   wire [1:0] count_next = count + {1'b0, enqueue} - {1'b0, dequeue};
 
-  wire slot0_clk;
-  wire slot1_clk;
+  // The slots span the whole strip, so each region of the floorplan gets a gate of its own for
+  // each slot: data 0 and 1 west of the control region, data 2 and 3 and the byte enables east
+  // of it, and the slot's own fields in it.
+  wire slot0_enable = enqueue & ~write_ptr;
+  wire slot1_enable = enqueue & write_ptr;
+  wire slot0_west_clk;
+  wire slot0_east_clk;
+  wire slot0_fields_clk;
+  wire slot1_west_clk;
+  wire slot1_east_clk;
+  wire slot1_fields_clk;
 
-  wpm_clock_gate u_slot0_gate (
+  wpm_clock_gate u_slot0_west_gate (
     .clk     (clk),
-    .enable  (enqueue & ~write_ptr),
+    .enable  (slot0_enable),
     .scan_en (scan_en),
-    .gclk    (slot0_clk)
+    .gclk    (slot0_west_clk)
   );
 
-  wpm_clock_gate u_slot1_gate (
+  wpm_clock_gate u_slot0_east_gate (
     .clk     (clk),
-    .enable  (enqueue & write_ptr),
+    .enable  (slot0_enable),
     .scan_en (scan_en),
-    .gclk    (slot1_clk)
+    .gclk    (slot0_east_clk)
   );
 
-  always @(posedge slot0_clk) begin
+  wpm_clock_gate u_slot0_fields_gate (
+    .clk     (clk),
+    .enable  (slot0_enable),
+    .scan_en (scan_en),
+    .gclk    (slot0_fields_clk)
+  );
+
+  wpm_clock_gate u_slot1_west_gate (
+    .clk     (clk),
+    .enable  (slot1_enable),
+    .scan_en (scan_en),
+    .gclk    (slot1_west_clk)
+  );
+
+  wpm_clock_gate u_slot1_east_gate (
+    .clk     (clk),
+    .enable  (slot1_enable),
+    .scan_en (scan_en),
+    .gclk    (slot1_east_clk)
+  );
+
+  wpm_clock_gate u_slot1_fields_gate (
+    .clk     (clk),
+    .enable  (slot1_enable),
+    .scan_en (scan_en),
+    .gclk    (slot1_fields_clk)
+  );
+
+  always @(posedge slot0_fields_clk) begin
     slot0_index    <= wr_index;
     slot0_gen      <= wr_gen;
     slot0_poison   <= wr_poison;
     slot0_in_range <= {1'b0, wr_index} < LIMIT;
-    slot0_data     <= wr_data;
-    slot0_byte_en  <= wr_byte_en;
   end
 
-  always @(posedge slot1_clk) begin
+  always @(posedge slot0_west_clk) begin
+    slot0_data[255:0] <= wr_data[255:0];
+  end
+
+  always @(posedge slot0_east_clk) begin
+    slot0_data[511:256] <= wr_data[511:256];
+    slot0_byte_en       <= wr_byte_en;
+  end
+
+  always @(posedge slot1_fields_clk) begin
     slot1_index    <= wr_index;
     slot1_gen      <= wr_gen;
     slot1_poison   <= wr_poison;
     slot1_in_range <= {1'b0, wr_index} < LIMIT;
-    slot1_data     <= wr_data;
-    slot1_byte_en  <= wr_byte_en;
+  end
+
+  always @(posedge slot1_west_clk) begin
+    slot1_data[255:0] <= wr_data[255:0];
+  end
+
+  always @(posedge slot1_east_clk) begin
+    slot1_data[511:256] <= wr_data[511:256];
+    slot1_byte_en       <= wr_byte_en;
   end
 
   always @(posedge clk) begin
