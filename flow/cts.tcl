@@ -18,5 +18,3 @@ foreach clock [all_clocks] {
 }
 utl::info FLW 930 "[llength $::sram_clock_pins] SRAM clock pins wait for the register tree."
 
-# clock wires on M5
-set_wire_rc -clock -layer M5

@@ -99,46 +99,145 @@ foreach inst [$block getInsts] {
   }
 }
 set median [lindex [lsort -real $arrivals] [expr { [llength $arrivals] / 2 }]]
-set leaf_tolerance 15
+# Each SRAM takes a buffer of its own, a copy of a leaf buffer, so that its
+# 25 fF clock pin loads no register leaf. The buffer hangs on the ungated tree
+# net nearest the SRAM whose arrival puts the SRAM clock about sram_lead ahead
+# of the median register. Every SRAM input then meets the macro's 50 ps hold
+# on its own wire, and the read data, out 218 ps after the clock, reach their
+# registers that much sooner.
+set sram_lead 100
+set taps {}
+set leaf_delays {}
+foreach candidate $leaves {
+  lassign $candidate leaf arrival leaf_port
+  set input [lindex [signal_inputs $leaf] 0]
+  lappend leaf_delays [expr { $arrival - [get_property [get_pins [$leaf getName]/[[$input getMTerm] getName]] arrival_max_rise] }]
+  set child $leaf
+  for { set depth 0 } { $depth < 32 } { incr depth } {
+    set input [lindex [signal_inputs $child] 0]
+    set net [$input getNet]
+    set pin_arrival [get_property [get_pins [$child getName]/[[$input getMTerm] getName]] arrival_max_rise]
+    lappend taps [list $net $pin_arrival $leaf_port {*}[center [$child getBBox]]]
+    set driver [driver_of $net]
+    if { $driver eq "" || [llength [signal_inputs [$driver getInst]]] != 1 } {
+      break
+    }
+    set child [$driver getInst]
+  }
+}
+set taps [lsort -unique $taps]
+set leaf_delay [lindex [lsort -real $leaf_delays] [expr { [llength $leaf_delays] / 2 }]]
+set leaf_master [[lindex [lindex $leaves 0] 0] getMaster]
 
-# Each SRAM gets a leaf buffer of its own, a copy of the nearest leaf, on
-# that leaf's parent net, so that it is clocked with those registers and its
-# 25 fF clock pin loads no register leaf.
+# The tree net near a point whose arrival lies nearest the target, with its
+# place. Nets near the SRAM come first, to keep the SRAM's own branch short.
+proc nearest_tap { taps port target x y } {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set best ""
+  foreach radius {20 40 80 160 320} {
+    foreach tap $taps {
+      lassign $tap net arrival tap_port tap_x tap_y
+      if { $tap_port ne $port || abs($tap_x - $x) + abs($tap_y - $y) > $radius * $dbu } {
+        continue
+      }
+      set miss [expr { abs($arrival - $target) }]
+      if { $best eq "" || $miss < $best_miss } {
+        set best [list $net $tap_x $tap_y]
+        set best_miss $miss
+      }
+    }
+    if { $best ne "" && $best_miss <= 10 } {
+      return $best
+    }
+  }
+  return $best
+}
+
+# Each SRAM branch is two buffers: one beside the tap, which drives the wire
+# across, and one at the SRAM's clock pin, so that no slow edge reaches either.
+proc hang_sram { tap_buffer tap } {
+  lassign $tap net x y
+  set master [$tap_buffer getMaster]
+  $tap_buffer setLocation [expr { $x - [$master getWidth] }] [expr { $y - [$master getHeight] / 2 }]
+  $tap_buffer setPlacementStatus PLACED
+  set input [$tap_buffer findITerm A]
+  if { [$input getNet] ne "NULL" } {
+    $input disconnect
+  }
+  $input connect $net
+}
+
+set tap_target [expr { $median - $sram_lead - 2 * $leaf_delay }]
+set tap_buffers [dict create]
+set targets [dict create]
 foreach pin $::sram_clock_pins {
   lassign $pin inst_name pin_name port
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   lassign [center [$iterm getBBox]] x y
-  set nearest ""
-  foreach candidate $leaves {
-    lassign $candidate leaf arrival leaf_port
-    if { $leaf_port ne $port || abs($arrival - $median) > $leaf_tolerance } {
-      continue
-    }
-    lassign [center [$leaf getBBox]] leaf_x leaf_y
-    set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
-    if { $nearest eq "" || $distance < $nearest_distance } {
-      set nearest $leaf
-      set nearest_distance $distance
-    }
+  set tap [nearest_tap $taps $port $tap_target $x $y]
+  if { $tap eq "" } {
+    utl::error FLW 931 "No ungated tree net near [format %.0f $tap_target] ps for $inst_name."
   }
-  if { $nearest eq "" } {
-    utl::error FLW 931 "No ungated leaf of the clock tree for $inst_name."
-  }
-  set master [$nearest getMaster]
   set name [string map {\\ {} [ _ ] _ . _} $inst_name]_clock
-  # instance and net take different names, since a name used for both confuses readers of the SPEF
-  set buffer [odb::dbInst_create $block $master ${name}_buffer]
+  # instances and nets take different names, since a name used for both confuses readers of the SPEF
+  set tap_buffer [odb::dbInst_create $block $leaf_master ${name}_tap]
+  hang_sram $tap_buffer $tap
+  set wire [odb::dbNet_create $block ${name}_branch]
+  $wire setSigType CLOCK
+  [$tap_buffer findITerm Y] connect $wire
+
+  set buffer [odb::dbInst_create $block $leaf_master ${name}_buffer]
   set macro_box [[$iterm getInst] getBBox]
-  set site_x [expr { $x < [$macro_box xMax] ? $x - [$master getWidth] : $x }]
-  $buffer setLocation $site_x [expr { $y - [$master getHeight] / 2 }]
+  set site_x [expr { $x < [$macro_box xMax] ? $x - [$leaf_master getWidth] : $x }]
+  $buffer setLocation $site_x [expr { $y - [$leaf_master getHeight] / 2 }]
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[lindex [signal_inputs $nearest] 0] getNet]
+  [$buffer findITerm A] connect $wire
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $iterm connect $net
+  dict set tap_buffers $inst_name $tap_buffer
+  dict set targets $inst_name $tap_target
 }
-utl::info FLW 932 "[llength $::sram_clock_pins] SRAM clock pins hang on leaves of the register tree ([llength $leaves] ungated leaves, median arrival [format %.0f $median])."
+
+# The branch's wire adds its own delay, so each SRAM whose clock misses the
+# aim is moved to a tap earlier or later by the miss.
+set sram_aim [expr { $median - $sram_lead }]
+for { set round 0 } { $round < 4 } { incr round } {
+  estimate_parasitics -placement
+  set moved 0
+  foreach pin $::sram_clock_pins {
+    lassign $pin inst_name pin_name port
+    set miss [expr { [get_property [get_pins $inst_name/$pin_name] arrival_max_rise] - $sram_aim }]
+    if { abs($miss) <= 10 } {
+      continue
+    }
+    set target [expr { [dict get $targets $inst_name] - $miss }]
+    lassign [center [[[$block findInst $inst_name] findITerm $pin_name] getBBox]] x y
+    set tap [nearest_tap $taps $port $target $x $y]
+    set tap_buffer [dict get $tap_buffers $inst_name]
+    if { $tap eq "" || [lindex $tap 0] eq [[$tap_buffer findITerm A] getNet] } {
+      continue
+    }
+    hang_sram $tap_buffer $tap
+    dict set targets $inst_name $target
+    incr moved
+  }
+  if { $moved == 0 } {
+    break
+  }
+}
+estimate_parasitics -placement
+set sram_arrivals {}
+foreach pin $::sram_clock_pins {
+  lassign $pin inst_name pin_name port
+  lappend sram_arrivals [format %.0f [get_property [get_pins $inst_name/$pin_name] arrival_max_rise]]
+}
+utl::info FLW 932 "[llength $::sram_clock_pins] SRAM clock pins hang on the register tree ([llength $leaves] ungated leaves, median register arrival [format %.0f $median], leaf delay [format %.0f $leaf_delay]); SRAM arrivals: $sram_arrivals."
+
+# Scan chains stitched at placement hop between leaves freely. They are
+# stitched again by leaf now that the leaves exist.
+source $::env(DESIGN_DIR)/scan_restitch.tcl
 
 # port budgets from the built tree
 set ::clock_tree_built 1
@@ -170,6 +269,9 @@ foreach bterm [$block getBTerms] {
 # The platform bars the HB delay cells along with every other *xp* cell. Hold
 # repair is freed to use them, and then needs about a quarter fewer cells.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+# the new scan nets' slew and load
+repair_design
 
 # setup, then hold at both corners
 repair_timing_helper

@@ -2,7 +2,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ODB_FILE)
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -54,7 +54,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_design
 repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_cell_moves
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing_helper -hold
 
 # new and resized cells are legalized around the others, which stay locked
 set locked {}

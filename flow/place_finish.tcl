@@ -1,3 +1,18 @@
+# Hold before the tree is judged on ideal clocks, which the tree replaces, and
+# the SRAMs' 50 ps then cost some 640 buffers that their planned clock taps do
+# not need. The placement repair's hold buffers are taken out again, and hold
+# is repaired once the tree stands.
+set hold_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match hold* [$inst getName]] } {
+    lappend hold_buffers [$inst getName]
+  }
+}
+if { $hold_buffers ne "" } {
+  remove_buffers {*}$hold_buffers
+}
+utl::info FLW 953 "[llength $hold_buffers] hold buffers of the placement repair removed."
+
 # repair buffers into the register block
 source $::env(DESIGN_DIR)/region_buffers.tcl
 detailed_placement
