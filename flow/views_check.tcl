@@ -22,7 +22,7 @@ set sample_ports {
   reg_ack   reg_clk
 }
 
-if { $check ne "layout" } {
+if { $check in {SS TT FF} } {
   read_lef $::env(TECH_LEF)
   read_lef $view_dir/$design.lef
   read_liberty $view_dir/${design}_$check.lib
@@ -105,6 +105,55 @@ if { $check ne "layout" } {
   set stream [open $::env(VIEW_FIGURES) w]
   puts $stream [join $figures \n]
   close $stream
+} elseif { $check eq "timing" } {
+  set corner $::env(VIEW_CORNER)
+  set mode $::env(VIEW_MODE)
+  foreach file $::env(VIEW_LIB_FILES) {
+    read_liberty $file
+  }
+  read_verilog $view_dir/$design.v
+  link_design $design
+  set spef $view_dir/${design}_$corner.spef
+  read_spef $spef
+  read_sdc $view_dir/${design}_$mode.sdc
+  set_propagated_clock [all_clocks]
+  set cells [llength [get_cells *]]
+  puts "CHECK netlist $design.v: $cells instances, [llength [get_ports *]] ports, linked at $corner"
+
+  # the corner's parasitics against the flow's own extraction
+  set totals {}
+  foreach file [list $spef $::env(SPEF_FILE)] {
+    set stream [open $file]
+    set nets [regexp -all -line -inline {^\*D_NET \S+ (\S+)} [read $stream]]
+    close $stream
+    set capacitance 0.0
+    foreach {line value} $nets {
+      set capacitance [expr { $capacitance + $value }]
+    }
+    lappend totals [expr { [llength $nets] / 2 }] $capacitance
+  }
+  lassign $totals nets capacitance flow_nets flow_capacitance
+  if { $nets == 0 || $nets != $flow_nets || abs($capacitance - $flow_capacitance) > 0.001 * $flow_capacitance } {
+    fail "$corner parasitics: $nets nets of [format %.3f $capacitance] pF, the flow's [file tail $::env(SPEF_FILE)] $flow_nets of [format %.3f $flow_capacitance] pF"
+  }
+  puts "CHECK parasitics $corner: $nets nets, [format %.3f $capacitance] pF, the flow's extraction $flow_nets nets, [format %.3f $flow_capacitance] pF"
+
+  # worst slack of the block from the views alone
+  set figures {}
+  foreach {kind delay} {setup max hold min} {
+    set path_end [lindex [find_timing_paths -path_delay $delay -sort_by_slack] 0]
+    if { $path_end eq "" } {
+      fail "$corner $mode: no $kind path"
+      continue
+    }
+    set value [format %.1f [sta::time_sta_ui [$path_end slack]]]
+    puts "FIGURE timing $corner $mode $kind $value"
+    lappend figures "$kind $value"
+  }
+  lappend figures "capacitance_pf [format %.3f $capacitance]"
+  set stream [open $::env(VIEW_FIGURES) w]
+  puts $stream [join $figures \n]
+  close $stream
 } else {
   foreach file $::env(VIEW_LIB_FILES) {
     read_liberty $file
@@ -127,6 +176,7 @@ if { $check ne "layout" } {
   # pins against ports, shape by shape
   set edges [dict create W 0 E 0 S 0 N 0]
   set ports [dict create]
+  set supply_straps [dict create]
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     set mterm [$master findMTerm $name]
@@ -145,6 +195,17 @@ if { $check ne "layout" } {
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
         lappend port_shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    # a supply pin also holds every M8 and M9 strap of its net
+    if { $supply } {
+      foreach swire [[$bterm getNet] getSWires] {
+        foreach box [$swire getWires] {
+          if { ![$box isVia] && [[$box getTechLayer] getName] in {M8 M9} } {
+            lappend port_shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            dict incr supply_straps "[$bterm getName] [[$box getTechLayer] getName]"
+          }
+        }
       }
     }
     set pin_shapes {}
@@ -181,38 +242,45 @@ if { $check ne "layout" } {
   }
   puts "CHECK abstract pins [llength [$master getMTerms]], layout ports [llength [$block getBTerms]], signal pins by edge: $edges"
 
-  # Each routing layer below the supply pins is blocked over the die, and none from theirs up.
-  set supply_level 0
+  puts "CHECK supply pins hold the straps [join [lmap {key count} $supply_straps { format "%s %d" $key $count }] {, }]"
+
+  # M1 to M7 are blocked over the die, and neither supply layer has an obstruction.
+  set supply_levels {}
   foreach mterm [$master getMTerms] {
     if { [$mterm getSigType] in {POWER GROUND} } {
       foreach mpin [$mterm getMPins] {
         foreach box [$mpin getGeometry] {
-          set supply_level [expr { max($supply_level, [[$box getTechLayer] getRoutingLevel]) }]
+          lappend supply_levels [[$box getTechLayer] getRoutingLevel]
         }
       }
     }
   }
+  set supply_levels [lsort -integer -unique $supply_levels]
+  set supply_names [lmap level $supply_levels { [$tech findRoutingLayer $level] getName }]
+  if { $supply_names ne {M8 M9} } {
+    fail "the supply pins lie on {$supply_names}, not on M8 and M9"
+  }
+  set lowest [lindex $supply_levels 0]
   set blocked {}
   foreach box [$master getObstructions] {
     set layer [$box getTechLayer]
     if { [$layer getType] ne "ROUTING" } {
       continue
     }
-    if { [$layer getRoutingLevel] >= $supply_level } {
+    if { [$layer getRoutingLevel] >= $lowest } {
       fail "[$layer getName] has an obstruction, so wires other than the supply straps lie on it"
     }
     if { [$box xMin] == 0 && [$box yMin] == 0 && [$box xMax] == $width && [$box yMax] == $height } {
       lappend blocked [$layer getName]
     }
   }
-  for { set level 1 } { $level < $supply_level } { incr level } {
+  for { set level 1 } { $level < $lowest } { incr level } {
     set name [[$tech findRoutingLayer $level] getName]
     if { $name ni $blocked } {
       fail "$name is not blocked over the die"
     }
   }
-  set supply_name [[$tech findRoutingLayer $supply_level] getName]
-  puts "CHECK abstract blocks [join $blocked { }] over the die, and $supply_name holds the supply pins unblocked"
+  puts "CHECK abstract blocks [join $blocked { }] over the die, and [join $supply_names { and }] hold the supply pins unblocked"
 
   # each model's ports against the layout's
   set corners $::env(VIEW_CORNERS)
@@ -253,31 +321,37 @@ if { $check ne "layout" } {
     puts "CHECK model $corner: [dict size $found] pins, $missing ports missing, $extra extra"
   }
 
-  # functional constraints as signed off, read back at the fast corner
-  if { [catch { read_sdc $view_dir/$design.sdc } message] } {
-    fail "the constraints do not read back: $message"
-  }
-  set clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
-  if { $clocks ne {core_clk reg_clk} } {
-    fail "the constraints read back with the clocks {$clocks}"
-  }
-  set stream [open $view_dir/$design.sdc]
-  set constraints [read $stream]
-  close $stream
-  foreach {pattern meaning} {
-    {set_case_analysis 0 \[get_ports {scan_en}\]} "scan_en held low"
-    {set_driving_cell} "driving cells"
-    {create_clock -name core_clk} "core_clk"
-    {create_clock -name reg_clk} "reg_clk"
-  } {
-    if { ![regexp -- $pattern $constraints] } {
-      fail "the constraints lack $meaning"
+  # constraints of each mode, read back at the fast corner
+  foreach mode $::env(VIEW_MODES) {
+    set file $view_dir/${design}_$mode.sdc
+    if { [catch { read_sdc $file } message] } {
+      fail "the $mode constraints do not read back: $message"
     }
+    set clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
+    if { $clocks ne {core_clk reg_clk} } {
+      fail "the $mode constraints read back with the clocks {$clocks}"
+    }
+    set stream [open $file]
+    set constraints [read $stream]
+    close $stream
+    set scan_level [dict get {func 0 shift 1} $mode]
+    set core_period [dict get {func 1000 shift 10000} $mode]
+    foreach {pattern meaning} [list \
+      "set_case_analysis $scan_level \\\[get_ports {scan_en}\\\]" "scan_en held at $scan_level" \
+      {set_driving_cell} "driving cells" \
+      "create_clock -name core_clk -period $core_period.0*\\s" "core_clk at $core_period ps" \
+      {create_clock -name reg_clk} "reg_clk" \
+      {set_max_delay} "the bounds of the crossings and resets" \
+    ] {
+      if { ![regexp -- $pattern $constraints] } {
+        fail "the $mode constraints lack $meaning"
+      }
+    }
+    if { [regexp {set_driving_cell -library} $constraints] } {
+      fail "a driving cell of the $mode constraints is tied to one corner's library"
+    }
+    puts "CHECK constraints $mode: [regexp -all {create_clock} $constraints] clocks, [regexp -all -line {^set_case_analysis} $constraints] held pins, [regexp -all {set_input_delay} $constraints] input and [regexp -all {set_output_delay} $constraints] output delays, [regexp -all -line {^set_max_delay} $constraints] bounds"
   }
-  if { [regexp {set_driving_cell -library} $constraints] } {
-    fail "a driving cell is tied to one corner's library"
-  }
-  puts "CHECK constraints: functional mode, [regexp -all {create_clock} $constraints] clocks, [regexp -all {set_input_delay} $constraints] input and [regexp -all {set_output_delay} $constraints] output delays"
 
   # Clock-to-output must be longest at SS and shortest at FF. Setup and hold are told, not judged,
   # because the block's clock insertion, which they subtract, shrinks at the fast corner too.
@@ -300,6 +374,17 @@ if { $check ne "layout" } {
     if { [string match clock_to_output* $kind] && !$slow_first } {
       fail "$kind at $port is not longest at SS and shortest at FF: $values"
     }
+  }
+
+  # worst slack from the netlist, parasitics and constraints of each corner and mode
+  puts [format "FIGURE %-14s %-6s %10s %10s %14s" views mode setup hold capacitance]
+  foreach pair $::env(VIEW_TIMING) {
+    lassign [split $pair _] corner mode
+    set stream [open $view_dir/check/timing_$pair.figures]
+    set values [dict create {*}[read $stream]]
+    close $stream
+    puts [format "FIGURE %-14s %-6s %10s %10s %11s pF" "netlist $corner" $mode [dict get $values setup] [dict get $values hold] \
+      [dict get $values capacitance_pf]]
   }
 }
 
