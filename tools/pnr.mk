@@ -12,16 +12,17 @@ PNR_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(PNR_CONFIG)) WORK_HOME=$(abspath $(PNR_DIR)/orfs) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) SDC_FILE=$(abspath $(PNR_SDC)) \
-  PRE_REPAIR_TIMING_POST_PLACE_TCL=$(abspath tools/pnr_repair.tcl)
+  PRE_REPAIR_TIMING_POST_PLACE_TCL=$(abspath tools/pnr_repair.tcl) \
+  LAYER_PARASITICS_FILE=$(abspath tools/pnr_layers.tcl)
 # the flow's run target pipes through tee, so keep the script's exit code
 PNR_RUN     = $(PNR_ORFS) SHELL='/bin/bash -o pipefail' run
 
 PNR_FLOORPLAN_FILES = $(addprefix flow/,outline.tcl floorplan.tcl line_buffer.tcl netlist_trace.tcl pins.tcl scan_swap.tcl pdn.tcl grid_check.tcl)
-PNR_PLACE_FILES     = $(addprefix flow/,scan_stitch.tcl region_buffers.tcl line_buffer.tcl netlist_trace.tcl grid_check.tcl place_finish.tcl check_constraints.tcl) tools/pnr_repair.tcl
-PNR_CTS_FILES       = $(addprefix flow/,cts.tcl cts_finish.tcl netlist_trace.tcl) tools/pnr_repair.tcl
-PNR_GRT_FILES       = flow/global_route.tcl
+PNR_PLACE_FILES     = $(addprefix flow/,scan_stitch.tcl region_buffers.tcl line_buffer.tcl netlist_trace.tcl grid_check.tcl place_finish.tcl check_constraints.tcl) tools/pnr_repair.tcl tools/pnr_layers.tcl
+PNR_CTS_FILES       = $(addprefix flow/,cts.tcl cts_finish.tcl scan_restitch.tcl netlist_trace.tcl) tools/pnr_repair.tcl tools/pnr_layers.tcl
+PNR_GRT_FILES       = flow/global_route.tcl tools/pnr_layers.tcl
 PNR_FINAL_FILES     = $(addprefix flow/,final_report.tcl final_timing.tcl)
-PNR_ECO_FILES       = $(addprefix flow/,eco.tcl netlist_trace.tcl)
+PNR_ECO_FILES       = $(addprefix flow/,eco.tcl netlist_trace.tcl) tools/pnr_layers.tcl
 PNR_ECO_RESULTS     = $(PNR_DIR)/orfs/results/asap7/wpm/eco
 
 # copies of a variant's final views, $(1), beside the stage databases
@@ -43,7 +44,7 @@ define pnr_stamp
 endef
 
 
-.PHONY: pnr-check-bad pnr-floorplan pnr-place pnr-cts pnr-grt pnr-route pnr-final pnr-eco pnr-final-picture pnr-check pnr-picture pnr-bumps pnr-ir pnr-force
+.PHONY: pnr-census pnr-check-bad pnr-floorplan pnr-place pnr-cts pnr-grt pnr-route pnr-final pnr-eco pnr-final-picture pnr-check pnr-picture pnr-bumps pnr-ir pnr-force
 pnr-force:
 
 # netlist and constraints into the flow's database
@@ -183,3 +184,75 @@ pnr-ir: $(PNR_DIR)/place.odb flow/bumps.csv
 	$(PNR_RUN) RUN_SCRIPT=$(abspath flow/ir_estimate.tcl) RUN_LOG_NAME_STEM=ir \
 	  ODB_FILE=$(abspath $<) SDC_FILE=$(abspath $(PNR_RESULTS))/3_place.sdc \
 	  BUMP_FILE=$(abspath flow/bumps.csv) IR_DIR=$(abspath $(PNR_DIR))/ir
+
+# hold buffers of a stage's database by the class of the pins that they delay
+pnr-hold-census-%: $(PNR_DIR)/%.odb flow/hold_census.tcl
+	$(PNR_RUN) RUN_SCRIPT=$(abspath flow/hold_census.tcl) RUN_LOG_NAME_STEM=hold_census_$* \
+	  ODB_FILE=$(abspath $<) > $(PNR_DIR)/hold_census_$*.log 2>&1
+	@grep '^HOLD' $(PNR_DIR)/hold_census_$*.log
+
+# placed cells of each stage by unit, kind and origin, with the inverters and copies among them
+# The run keeps its logs in the census folder. Give make -o with the databases to take them as they stand.
+PNR_CENSUS_DIR    ?= $(PNR_DIR)/census
+PNR_CENSUS_STAGES ?= synth place final
+PNR_CENSUS_FILES   = $(foreach stage,$(PNR_CENSUS_STAGES),$(PNR_CENSUS_DIR)/$(stage).txt)
+
+$(PNR_CENSUS_FILES): $(PNR_CENSUS_DIR)/%.txt: $(PNR_DIR)/%.odb flow/cell_census.tcl
+	@mkdir -p $(@D)
+	$(PNR_RUN) WORK_HOME=$(abspath $(PNR_CENSUS_DIR))/orfs RUN_SCRIPT=$(abspath flow/cell_census.tcl) \
+	  RUN_LOG_NAME_STEM=census_$* ODB_FILE=$(abspath $<) CENSUS_FILE=$(abspath $@)
+
+pnr-census: $(PNR_CENSUS_FILES)
+
+# Static drop of the routed grid at 1.25 times the peak workload, fed at the bumps. The workload's
+# activity comes from the testbench's drain run on the routed netlist. The layout folder is only read.
+PNR_IR_DIR     ?= $(PNR_DIR)/ir_report
+PNR_IR_THREADS ?= 4
+PNR_IR_SCALE   ?= 1.25
+PNR_IR_SUPPLY  ?= 0.70
+
+$(PNR_IR_DIR)/cells.v: $(PNR_DIR)/final.v tb/gates/cell_models.py
+	@mkdir -p $(@D)
+	python3 tb/gates/cell_models.py --models $(FLOW_HOME)/platforms/asap7/verilog/stdcell \
+	  --skip fakeram_256x128 fakeram_256x64 --output $@ $<
+
+$(PNR_IR_DIR)/workload.vcd: $(PNR_DIR)/final.v $(PNR_IR_DIR)/cells.v tb/bench.f $(wildcard tb/*.sv tb/*.svh) sim/fakeram_256x128.v sim/fakeram_256x64.v
+	poppy sim -nospecify --threads $(PNR_IR_THREADS) -f tb/bench.f sim/fakeram_256x128.v sim/fakeram_256x64.v \
+	  $(PNR_DIR)/final.v $(PNR_IR_DIR)/cells.v --top wpm_tb +test=workload +seed=1 +period_ns=1 \
+	  -vcd $@.new > $(PNR_IR_DIR)/workload.log 2>&1 \
+	  || { tail -20 $(PNR_IR_DIR)/workload.log; exit 1; }
+	grep -q '^BENCH PASS' $(PNR_IR_DIR)/workload.log
+	mv $@.new $@
+
+$(PNR_IR_DIR)/ir_report.txt: $(PNR_IR_DIR)/workload.vcd flow/ir_report.tcl flow/bumps.csv $(PNR_SDC)
+	@test -f $(PNR_DIR)/final.odb || { echo "no final database in $(PNR_DIR)"; exit 1; }
+	$(PNR_RUN) NUM_CORES=$(PNR_IR_THREADS) WORK_HOME=$(abspath $(PNR_IR_DIR))/orfs \
+	  RUN_SCRIPT=$(abspath flow/ir_report.tcl) RUN_LOG_NAME_STEM=ir_report \
+	  ODB_FILE=$(abspath $(PNR_DIR))/final.odb SPEF_FILE=$(abspath $(PNR_DIR))/final.spef \
+	  IR_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIBS)' IR_SUPPLY=$(PNR_IR_SUPPLY) IR_SCALE=$(PNR_IR_SCALE) \
+	  VCD_FILE=$(abspath $<) VCD_SCOPE=wpm_tb/dut SIM_LOG=$(abspath $(PNR_IR_DIR))/workload.log \
+	  BUMP_FILE=$(abspath flow/bumps.csv) IR_DIR=$(abspath $(PNR_IR_DIR)) > $(PNR_IR_DIR)/ir_report.log 2>&1 \
+	  || { rm -f $@; tail -20 $(PNR_IR_DIR)/ir_report.log; exit 1; }
+
+$(PNR_IR_DIR)/ir_map.png: $(PNR_IR_DIR)/ir_report.txt flow/ir_map.py
+	$(or $(PYTHON_EXE),python3) flow/ir_map.py --voltages $(PNR_IR_DIR)/VDD.voltage.csv $(PNR_IR_DIR)/VSS.voltage.csv \
+	  --bumps flow/bumps.csv --supply $(PNR_IR_SUPPLY) --output $@ \
+	  --width $$(sed -n 's/^Die \([0-9.]*\) x \([0-9.]*\) um.*/\1/p' $<) \
+	  --height $$(sed -n 's/^Die \([0-9.]*\) x \([0-9.]*\) um.*/\2/p' $<)
+
+.PHONY: pnr-ir-report
+pnr-ir-report: $(PNR_IR_DIR)/ir_map.png
+	@cat $(PNR_IR_DIR)/ir_report.txt
+	@echo "map: $(PNR_IR_DIR)/ir_map.png"
+
+# clock tree figures of a stage's database, one corner a session
+PNR_CLOCK_LIBS_slow = $$(SLOW_LIB_FILES)
+PNR_CLOCK_LIBS_fast = $$(FAST_LIB_FILES)
+pnr-clock-report-%: $(PNR_DIR)/%.odb flow/clock_report.tcl
+	for corner in slow fast; do \
+	  $(PNR_RUN) RUN_SCRIPT=$(abspath flow/clock_report.tcl) RUN_LOG_NAME_STEM=clock_report_$*_$$corner \
+	    ODB_FILE=$(abspath $<) SDC_FILE=$(abspath $(PNR_SDC)) CLOCK_CORNER=$$corner \
+	    CLOCK_LIB_FILES="$$(if [ $$corner = slow ]; then echo '$(PNR_CLOCK_LIBS_slow)'; else echo '$(PNR_CLOCK_LIBS_fast)'; fi)" \
+	    SPEF_FILE=$(if $(filter final,$*),$(abspath $(PNR_DIR))/final.spef) > $(PNR_DIR)/clock_report_$*_$$corner.log 2>&1 || exit 1; \
+	  grep '^CLOCK' $(PNR_DIR)/clock_report_$*_$$corner.log; \
+	done

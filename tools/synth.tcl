@@ -41,7 +41,9 @@ if {$entries ne ""} {
 }
 read_sdc -read_dir /opt/signoff flow/constraints/wpm.sdc
 
-synthesize -stages $out_dir/stages
+# The highest effort gave 1,335 fewer cells and over twice the routed setup slack on the frozen RTL
+# (run cells-01), for about a minute more.
+synthesize -effort max -stages $out_dir/stages
 
 # results
 report_results > $out_dir/results.txt

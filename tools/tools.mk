@@ -7,7 +7,7 @@ include tools/scan.mk
 include tools/targets.mk
 include tools/views.mk
 
-.PHONY: equivalence floorplan place cts route final check-floorplan check-floorplan-bad picture bumps ir views
+.PHONY: equivalence floorplan place cts route final check-floorplan check-floorplan-bad picture bumps ir ir-report views
 
 equivalence: eqcheck
 floorplan: pnr-floorplan
@@ -19,5 +19,6 @@ check-floorplan: pnr-check
 picture: pnr-picture
 bumps: pnr-bumps
 ir: pnr-ir
+ir-report: pnr-ir-report
 check-floorplan-bad: pnr-check-bad
 views: pnr-views

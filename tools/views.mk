@@ -1,19 +1,25 @@
-VIEWS_DIR     = $(PNR_DIR)/views
+VIEWS_DIR     ?= $(PNR_DIR)/views
 VIEWS_NAME    = wpm_top
 VIEWS_THREADS ?= 4
 VIEWS_CORNERS = SS TT FF
+VIEWS_MODES   = func shift
+VIEWS_TIMING  = SS_func FF_func SS_shift FF_shift
+VIEWS_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 
 # each corner's libraries, named as the flow's configuration has them
 VIEWS_LIBS_SS = $$(SLOW_LIB_FILES)
 VIEWS_LIBS_FF = $$(FAST_LIB_FILES)
 VIEWS_LIBS_TT = $$(TC_NLDM_LIB_FILES) $$(SRAM_LIBS)
 
-VIEWS_RUN = $(PNR_RUN) NUM_CORES=$(VIEWS_THREADS) VIEW_DIR=$(abspath $(VIEWS_DIR)) \
-  ODB_FILE=$(abspath $(PNR_DIR))/final.odb SPEF_FILE=$(abspath $(PNR_DIR))/final.spef
+# The sessions keep their logs beside the views, so that the layout folder is only read.
+VIEWS_RUN = $(PNR_RUN) NUM_CORES=$(VIEWS_THREADS) WORK_HOME=$(abspath $(VIEWS_DIR))/orfs \
+  VIEW_DIR=$(abspath $(VIEWS_DIR)) ODB_FILE=$(abspath $(PNR_DIR))/final.odb
 
-VIEWS_COPIES = $(addprefix $(VIEWS_DIR)/$(VIEWS_NAME).,gds v spef)
-VIEWS_MODELS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(VIEWS_NAME)_$(corner).lib)
-VIEWS_FILES  = $(VIEWS_COPIES) $(VIEWS_DIR)/$(VIEWS_NAME).lef $(VIEWS_DIR)/$(VIEWS_NAME).sdc $(VIEWS_MODELS)
+VIEWS_COPIES      = $(addprefix $(VIEWS_DIR)/$(VIEWS_NAME).,gds v)
+VIEWS_PARASITICS  = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(VIEWS_NAME)_$(corner).spef)
+VIEWS_MODELS      = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(VIEWS_NAME)_$(corner).lib)
+VIEWS_CONSTRAINTS = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(VIEWS_NAME)_$(mode).sdc)
+VIEWS_FILES       = $(VIEWS_COPIES) $(VIEWS_DIR)/$(VIEWS_NAME).lef $(VIEWS_PARASITICS) $(VIEWS_MODELS) $(VIEWS_CONSTRAINTS)
 
 .PHONY: pnr-views
 
@@ -26,20 +32,31 @@ $(VIEWS_DIR)/views.hash: pnr-force
 $(VIEWS_COPIES): $(VIEWS_DIR)/$(VIEWS_NAME).%: $(VIEWS_DIR)/views.hash
 	cp $(PNR_DIR)/final.$* $@
 
-# abstract and signed-off constraints
-$(VIEWS_DIR)/$(VIEWS_NAME).lef $(VIEWS_DIR)/$(VIEWS_NAME).sdc &: $(VIEWS_DIR)/views.hash
-	$(VIEWS_RUN) RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_layout VIEW=layout \
-	  VIEW_LEF=$(abspath $(VIEWS_DIR))/$(VIEWS_NAME).lef.new VIEW_SDC=$(abspath $(VIEWS_DIR))/$(VIEWS_NAME).sdc.new
-	mv $(VIEWS_DIR)/$(VIEWS_NAME).lef.new $(VIEWS_DIR)/$(VIEWS_NAME).lef
-	mv $(VIEWS_DIR)/$(VIEWS_NAME).sdc.new $(VIEWS_DIR)/$(VIEWS_NAME).sdc
-
-# a timing model for each corner, each in a session of its own
-$(VIEWS_MODELS): $(VIEWS_DIR)/$(VIEWS_NAME)_%.lib: $(VIEWS_DIR)/views.hash
-	$(VIEWS_RUN) RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$* VIEW=$* \
-	  VIEW_LIB_FILES='$(VIEWS_LIBS_$*)' VIEW_LIB=$(abspath $@).new
+# abstract with the M8 and M9 straps as supply pins
+$(VIEWS_DIR)/$(VIEWS_NAME).lef: $(VIEWS_DIR)/views.hash
+	$(VIEWS_RUN) RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_abstract VIEW=abstract \
+	  VIEW_LEF=$(abspath $@).new
 	mv $@.new $@
 
-# each model read back under a top of its own, then everything against the layout
+# parasitics of each corner, each extracted in a session of its own
+$(VIEWS_PARASITICS): $(VIEWS_DIR)/$(VIEWS_NAME)_%.spef: $(VIEWS_DIR)/views.hash
+	$(VIEWS_RUN) RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_spef_$* VIEW=parasitics \
+	  VIEW_CORNER=$* VIEW_LIB_FILES='$(VIEWS_LIBS_$*)' VIEW_SPEF=$(abspath $@).new
+	mv $@.new $@
+
+# a timing model for each corner from its own parasitics, each in a session of its own
+$(VIEWS_MODELS): $(VIEWS_DIR)/$(VIEWS_NAME)_%.lib: $(VIEWS_DIR)/$(VIEWS_NAME)_%.spef
+	$(VIEWS_RUN) RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_lib_$* VIEW=model VIEW_MODE=func \
+	  VIEW_CORNER=$* VIEW_LIB_FILES='$(VIEWS_LIBS_$*)' SPEF_FILE=$(abspath $<) VIEW_LIB=$(abspath $@).new
+	mv $@.new $@
+
+# signed-off constraints of each mode, each in a session of its own
+$(VIEWS_CONSTRAINTS): $(VIEWS_DIR)/$(VIEWS_NAME)_%.sdc: $(VIEWS_DIR)/$(VIEWS_NAME)_SS.spef
+	$(VIEWS_RUN) RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_sdc_$* VIEW=constraints \
+	  VIEW_MODE=$* SPEF_FILE=$(abspath $<) VIEW_SDC=$(abspath $@).new
+	mv $@.new $@
+
+# each model read back under a top of its own
 $(VIEWS_DIR)/check/%.figures: $(VIEWS_DIR)/$(VIEWS_NAME)_%.lib $(VIEWS_DIR)/$(VIEWS_NAME).lef flow/views_check.tcl
 	@mkdir -p $(@D)
 	$(VIEWS_RUN) RUN_SCRIPT=$(abspath flow/views_check.tcl) RUN_LOG_NAME_STEM=views_check_$* \
@@ -47,14 +64,34 @@ $(VIEWS_DIR)/check/%.figures: $(VIEWS_DIR)/$(VIEWS_NAME)_%.lib $(VIEWS_DIR)/$(VI
 	  || { grep -E '^(FIGURE|FAIL)|ERROR' $(@D)/$*.log; exit 1; }
 	mv $@.new $@
 
-$(VIEWS_DIR)/check/views.log: $(VIEWS_FILES) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/check/$(corner).figures) flow/views_check.tcl
-	@for kind in gds v spef; do \
+# the netlist timed with each corner's parasitics and each mode's constraints
+$(VIEWS_DIR)/check/timing_%.figures: $(VIEWS_DIR)/$(VIEWS_NAME).v $(VIEWS_PARASITICS) $(VIEWS_CONSTRAINTS) flow/views_check.tcl
+	@mkdir -p $(@D)
+	$(VIEWS_RUN) RUN_SCRIPT=$(abspath flow/views_check.tcl) RUN_LOG_NAME_STEM=views_check_timing_$* \
+	  VIEW_CHECK=timing VIEW_CORNER=$(word 1,$(subst _, ,$*)) VIEW_MODE=$(word 2,$(subst _, ,$*)) \
+	  VIEW_LIB_FILES='$(VIEWS_LIBS_$(word 1,$(subst _, ,$*)))' SPEF_FILE=$(abspath $(PNR_DIR))/final.spef \
+	  VIEW_FIGURES=$(abspath $@).new > $(@D)/timing_$*.log 2>&1 \
+	  || { grep -E '^(CHECK|FIGURE|FAIL)|ERROR' $(@D)/timing_$*.log; exit 1; }
+	mv $@.new $@
+
+# then everything against the layout, and the GDS read back on its own
+VIEWS_CHECKS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/check/$(corner).figures) \
+  $(foreach pair,$(VIEWS_TIMING),$(VIEWS_DIR)/check/timing_$(pair).figures)
+
+$(VIEWS_DIR)/check/views.log: $(VIEWS_FILES) $(VIEWS_CHECKS) flow/views_check.tcl flow/views_gds.py
+	@for kind in gds v; do \
 	  cmp -s $(PNR_DIR)/final.$$kind $(VIEWS_DIR)/$(VIEWS_NAME).$$kind || { echo "$(VIEWS_NAME).$$kind differs from final.$$kind"; exit 1; }; \
 	done
 	$(VIEWS_RUN) RUN_SCRIPT=$(abspath flow/views_check.tcl) RUN_LOG_NAME_STEM=views_check \
-	  VIEW_CHECK=layout VIEW_CORNERS='$(VIEWS_CORNERS)' VIEW_LIB_FILES='$(VIEWS_LIBS_FF)' > $@.new 2>&1 \
+	  VIEW_CHECK=layout VIEW_CORNERS='$(VIEWS_CORNERS)' VIEW_MODES='$(VIEWS_MODES)' VIEW_TIMING='$(VIEWS_TIMING)' \
+	  VIEW_LIB_FILES='$(VIEWS_LIBS_FF)' > $@.new 2>&1 \
 	  || { grep -E '^(CHECK|FIGURE|FAIL)|ERROR' $@.new; exit 1; }
-	@echo "CHECK $(VIEWS_NAME).gds, .v and .spef are copies of final.gds, .v and .spef" >> $@.new
+	$(VIEWS_PYTHON) flow/views_gds.py $(VIEWS_DIR)/$(VIEWS_NAME).gds --top $(VIEWS_NAME) \
+	  --width $$(sed -n 's/^CHECK abstract size \([0-9.]*\) x \([0-9.]*\) um.*/\1/p' $@.new) \
+	  --height $$(sed -n 's/^CHECK abstract size \([0-9.]*\) x \([0-9.]*\) um.*/\2/p' $@.new) \
+	  --macros fakeram_256x128 fakeram_256x64 >> $@.new 2>&1 \
+	  || { grep -E '^(CHECK|FAIL)' $@.new; exit 1; }
+	@echo "CHECK $(VIEWS_NAME).gds and .v are copies of final.gds and .v" >> $@.new
 	mv $@.new $@
 
 pnr-views: $(VIEWS_DIR)/check/views.log
