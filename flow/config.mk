@@ -57,12 +57,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(DESIGN_DIR)/cts_finish.tcl
 
 # timing repair, in ps
-# Every repair keeps 12 ps of hold beyond the 10 ps uncertainty, and mends only
-# the endpoints that miss it. Sign-off read hold 0.3 ps below the ECO's own
-# extraction (run final-02), the chip's flat timing reads a block's hold some
-# 4 to 6 ps worse than the block alone, and the routed block is to keep the
-# +10.9 ps at FF that final-02 signed off.
-export HOLD_SLACK_MARGIN = 12
+# Every repair keeps 13 ps of hold beyond the 10 ps uncertainty, and mends only
+# the endpoints that miss it. Sign-off reads hold up to 1.2 ps below the ECO's
+# own extraction at FF (+10.8 ps where the ECO left every endpoint at 12 ps or
+# more), the chip's flat timing reads a block's hold some 4 to 6 ps worse than
+# the block alone, and the block keeps the +10.9 ps at FF of run final-02.
+export HOLD_SLACK_MARGIN = 13
 
 # routing
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route.tcl

@@ -57,6 +57,13 @@ if {$mode eq "shift"} {
 if {$mode eq "flow"} {
     set_max_delay 10000 -from [get_ports scan_en]
 }
+# Each SRAM clock is a long branch from an early tap of the tree, and sign-off reads the hold of the
+# SRAM inputs some 6 ps below the layout's own extraction (7.0 against 12.8 ps at FF on slice 2's
+# bank 1). The layout gives those checks 6 ps more hold uncertainty, so that its repair keeps them.
+if {$mode eq "flow"} {
+    set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram_*"] -filter "direction == input && name == clk"]
+    set_clock_uncertainty -hold 16 $sram_clock_pins
+}
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
