@@ -37,7 +37,10 @@ ci:
 	bash .ci/checks
 
 # Rebuilds every result from the sources, runs the whole sign-off and then the
-# project's own checks of what sign-off does not measure.
+# project's own checks of what sign-off does not measure. SIGNOFF_ARGS passes
+# --record or --release to the sign-off.
+SIGNOFF_ARGS ?=
+
 signoff: synth final views
-	signoff run signoff/wpm.toml --out $(BUILD)/signoff/wpm
+	signoff run signoff/wpm.toml --out $(BUILD)/signoff/wpm $(SIGNOFF_ARGS)
 	$(MAKE) scan-final xstate-final targets-final equivalence-final
