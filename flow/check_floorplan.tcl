@@ -155,9 +155,11 @@ foreach net [$block getNets] {
     }
   }
   if { !$supply && [$net getWire] ne "NULL" } {
-    foreach shape [[$net getWire] getShapes] {
-      if { ![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_signal } {
-        fail "Signal net [$net getName] is routed on [[$shape getTechLayer] getName]."
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    while { [$decoder next] != $odb::dbWireDecoder_END_DECODE } {
+      if { [[$decoder getLayer] getRoutingLevel] > $top_signal } {
+        fail "Signal net [$net getName] is routed on [[$decoder getLayer] getName]."
         break
       }
     }
