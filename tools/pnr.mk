@@ -44,7 +44,7 @@ define pnr_stamp
 endef
 
 
-.PHONY: pnr-census pnr-check-bad pnr-floorplan pnr-place pnr-cts pnr-grt pnr-route pnr-final pnr-eco pnr-final-picture pnr-check pnr-picture pnr-bumps pnr-ir pnr-force
+.PHONY: pnr-census pnr-check-final pnr-check-final-bad pnr-check-bad pnr-floorplan pnr-place pnr-cts pnr-grt pnr-route pnr-final pnr-eco pnr-final-picture pnr-check pnr-picture pnr-bumps pnr-ir pnr-force
 pnr-force:
 
 # netlist and constraints into the flow's database
@@ -160,6 +160,21 @@ pnr-check-bad: $(PNR_DIR)/place.odb
 	  echo "the floorplan check passed a rotated macro"; exit 1; fi
 	grep -q "FLW-0990" $(PNR_DIR)/check_rotated.log
 	@echo "the floorplan check rejects the rotated macro, as it must"
+
+# the same check on the routed design, after the chains were stitched again by leaf, and that it
+# rejects a copy with one signal wire moved onto the grid's M8
+pnr-check-final: $(PNR_DIR)/final.odb
+	$(PNR_RUN) RUN_SCRIPT=$(abspath flow/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_final \
+	  DEF_FILE=$(abspath $(PNR_DIR))/final.def
+
+pnr-check-final-bad: $(PNR_DIR)/final.odb
+	sed '0,/+ ROUTED M2 /s//+ ROUTED M8 /' $(PNR_DIR)/final.def > $(PNR_DIR)/wire_on_m8.def
+	cmp -s $(PNR_DIR)/final.def $(PNR_DIR)/wire_on_m8.def && { echo "the bad input was not made"; exit 1; } || true
+	if $(PNR_RUN) RUN_SCRIPT=$(abspath flow/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_wire_on_m8 \
+	  DEF_FILE=$(abspath $(PNR_DIR))/wire_on_m8.def > $(PNR_DIR)/check_wire_on_m8.log 2>&1; then \
+	  echo "the floorplan check passed a signal wire on M8"; exit 1; fi
+	grep -q "is routed on M8" $(PNR_DIR)/check_wire_on_m8.log
+	@echo "the floorplan check rejects the signal wire on M8, as it must"
 
 # the layout picture, drawn by the open viewer from the DEF
 pnr-picture: $(PNR_DIR)/place.odb

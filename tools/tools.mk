@@ -7,7 +7,7 @@ include tools/scan.mk
 include tools/targets.mk
 include tools/views.mk
 
-.PHONY: equivalence floorplan place cts route final check-floorplan check-floorplan-bad picture bumps ir ir-report views
+.PHONY: equivalence floorplan place cts route final check-floorplan check-floorplan-bad check-final check-final-bad picture bumps ir ir-report views
 
 equivalence: eqcheck
 floorplan: pnr-floorplan
@@ -21,4 +21,6 @@ bumps: pnr-bumps
 ir: pnr-ir
 ir-report: pnr-ir-report
 check-floorplan-bad: pnr-check-bad
+check-final: pnr-check-final
+check-final-bad: pnr-check-final-bad
 views: pnr-views
