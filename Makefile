@@ -43,4 +43,4 @@ SIGNOFF_ARGS ?=
 
 signoff: synth final views
 	signoff run signoff/wpm.toml --out $(BUILD)/signoff/wpm $(SIGNOFF_ARGS)
-	$(MAKE) scan-final xstate-final targets-final equivalence-final
+	$(MAKE) scan-final xstate-final targets-final equivalence-final check-final check-final-bad
