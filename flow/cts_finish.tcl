@@ -99,13 +99,79 @@ foreach inst [$block getInsts] {
   }
 }
 set median [lindex [lsort -real $arrivals] [expr { [llength $arrivals] / 2 }]]
-# Each SRAM takes a buffer of its own, a copy of a leaf buffer, so that its
-# 25 fF clock pin loads no register leaf. The buffer hangs on the ungated tree
-# net nearest the SRAM whose arrival puts the SRAM clock about sram_lead ahead
-# of the median register. Every SRAM input then meets the macro's 50 ps hold
-# on its own wire, and the read data, out 218 ps after the clock, reach their
-# registers that much sooner.
-set sram_lead 100
+
+# Each SRAM is clocked ahead of the registers that drive its inputs, so that
+# every input meets the macro's 50 ps hold on its own wire, and far enough
+# behind the registers that take its read data, which leave 218 ps after the
+# clock, that their hold holds too. The aim of each SRAM is its earliest
+# launching register less sram_lead, and no more than read_lag ahead of its
+# latest read register, at SS.
+set sram_lead 60
+set read_lag 110
+
+# registers within a few gates behind a pin
+proc registers_after { iterm } {
+  set found {}
+  set pins [list $iterm]
+  for { set depth 0 } { $depth < 4 && $pins ne "" } { incr depth } {
+    set further {}
+    foreach pin $pins {
+      set net [$pin getNet]
+      if { $net eq "NULL" } {
+        continue
+      }
+      foreach load [$net getITerms] {
+        if { ![$load isInputSignal] } {
+          continue
+        }
+        set inst [$load getInst]
+        if { [[$inst getMaster] isSequential] } {
+          lappend found $inst
+        } else {
+          foreach output [$inst getITerms] {
+            if { [$output isOutputSignal] } {
+              lappend further $output
+            }
+          }
+        }
+      }
+    }
+    set pins $further
+  }
+  return [lsort -unique $found]
+}
+
+proc clock_arrival { inst } {
+  return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+}
+
+set sram_aims [dict create]
+foreach pin $::sram_clock_pins {
+  lassign $pin inst_name pin_name port
+  set launch {}
+  set capture {}
+  foreach iterm [[$block findInst $inst_name] getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne $pin_name } {
+      foreach source [data_sources $iterm] {
+        if { $source ne "port" && [[$source getMaster] isSequential] } {
+          lappend launch [clock_arrival $source]
+        }
+      }
+    } elseif { [$iterm isOutputSignal] } {
+      foreach register [registers_after $iterm] {
+        lappend capture [clock_arrival $register]
+      }
+    }
+  }
+  set aim $median
+  if { $launch ne "" } {
+    set aim [expr { [lindex [lsort -real $launch] 0] - $sram_lead }]
+  }
+  if { $capture ne "" } {
+    set aim [expr { max($aim, [lindex [lsort -real $capture] end] - $read_lag) }]
+  }
+  dict set sram_aims $inst_name $aim
+}
 set taps {}
 set leaf_delays {}
 foreach candidate $leaves {
@@ -167,11 +233,11 @@ proc hang_sram { tap_buffer tap } {
   $input connect $net
 }
 
-set tap_target [expr { $median - $sram_lead - 2 * $leaf_delay }]
 set tap_buffers [dict create]
 set targets [dict create]
 foreach pin $::sram_clock_pins {
   lassign $pin inst_name pin_name port
+  set tap_target [expr { [dict get $sram_aims $inst_name] - 2 * $leaf_delay }]
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   lassign [center [$iterm getBBox]] x y
   set tap [nearest_tap $taps $port $tap_target $x $y]
@@ -202,13 +268,12 @@ foreach pin $::sram_clock_pins {
 
 # The branch's wire adds its own delay, so each SRAM whose clock misses the
 # aim is moved to a tap earlier or later by the miss.
-set sram_aim [expr { $median - $sram_lead }]
 for { set round 0 } { $round < 4 } { incr round } {
   estimate_parasitics -placement
   set moved 0
   foreach pin $::sram_clock_pins {
     lassign $pin inst_name pin_name port
-    set miss [expr { [get_property [get_pins $inst_name/$pin_name] arrival_max_rise] - $sram_aim }]
+    set miss [expr { [get_property [get_pins $inst_name/$pin_name] arrival_max_rise] - [dict get $sram_aims $inst_name] }]
     if { abs($miss) <= 10 } {
       continue
     }
@@ -233,7 +298,11 @@ foreach pin $::sram_clock_pins {
   lassign $pin inst_name pin_name port
   lappend sram_arrivals [format %.0f [get_property [get_pins $inst_name/$pin_name] arrival_max_rise]]
 }
-utl::info FLW 932 "[llength $::sram_clock_pins] SRAM clock pins hang on the register tree ([llength $leaves] ungated leaves, median register arrival [format %.0f $median], leaf delay [format %.0f $leaf_delay]); SRAM arrivals: $sram_arrivals."
+set aims {}
+foreach pin $::sram_clock_pins {
+  lappend aims [format %.0f [dict get $sram_aims [lindex $pin 0]]]
+}
+utl::info FLW 932 "[llength $::sram_clock_pins] SRAM clock pins hang on the register tree ([llength $leaves] ungated leaves, median register arrival [format %.0f $median], leaf delay [format %.0f $leaf_delay]); SRAM aims: $aims; arrivals: $sram_arrivals."
 
 # Scan chains stitched at placement hop between leaves freely. They are
 # stitched again by leaf now that the leaves exist.
