@@ -4,6 +4,7 @@ foreach file $::env(CLOCK_LIB_FILES) {
 }
 read_db $::env(ODB_FILE)
 source $::env(DESIGN_DIR)/netlist_trace.tcl
+source $::env(DESIGN_DIR)/line_buffer.tcl
 
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
@@ -96,6 +97,35 @@ proc arrivals { names } {
   return $values
 }
 
+# regions of the floorplan, west to east, from the macro row
+set macros [line_buffer_macros $block]
+set ::column_edge [[$block getDieArea] xMax]
+set ::west_edge 0
+set ::east_edge [[$block getDieArea] xMax]
+foreach slice [dict keys $macros] {
+  foreach bank {0 1} {
+    set box [[dict get $macros $slice $bank] getBBox]
+    set ::column_edge [expr { min($::column_edge, [$box xMin]) }]
+    if { $slice <= 1 } {
+      set ::west_edge [expr { max($::west_edge, [$box xMax]) }]
+    } else {
+      set ::east_edge [expr { min($::east_edge, [$box xMin]) }]
+    }
+  }
+}
+proc region_of { name } {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  if { $x < $::column_edge } {
+    return register_column
+  } elseif { $x <= $::west_edge } {
+    return west_slices
+  } elseif { $x >= $::east_edge } {
+    return east_slices
+  }
+  return control
+}
+
 set corner $::env(CLOCK_CORNER)
 puts "CLOCK $corner wires: $wires"
 puts "CLOCK $corner tree: $tree_cells buffers and inverters (of which $sram_buffers for SRAMs), $gates clock gates"
@@ -111,6 +141,17 @@ dict for {port names} $registers {
       set worst [expr { max($worst, abs($value - $mean)) }]
     }
     puts "CLOCK $corner $port port registers [llength $port_names]: farthest [format %.1f $worst] from the mean of all"
+  }
+  set by_region [dict create]
+  foreach name $names value $values {
+    dict lappend by_region [region_of $name] $value
+  }
+  foreach region {register_column west_slices control east_slices} {
+    if { [dict exists $by_region $region] } {
+      set region_values [dict get $by_region $region]
+      set sorted [lsort -real $region_values]
+      puts "CLOCK $corner $port $region [llength $region_values]: insertion [spread $region_values], spread [format %.1f [expr { [lindex $sorted end] - [lindex $sorted 0] }]]"
+    }
   }
 }
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "direction==input"] {
