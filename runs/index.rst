@@ -69,3 +69,53 @@ Every figure that rests on the SRAMs' typical-only Liberty is an estimate.
      - 0
      - 77,325
      - 10,761
+   * - `hold-01 <hold-01.rst>`_
+     - 3d93dda
+     - hold buffers of final-02 by class; causes and trial stages
+     - n/a
+     - n/a
+     - n/a
+     - 0 (global route, rules in the estimates)
+     - n/a
+     - 11,424 hold buffers before
+     - n/a
+   * - `cells-01 <cells-01.rst>`_
+     - 3d93dda
+     - placed cells of final-02 by unit and kind; synthesis attempts
+     - +122.5 (highest effort, router's extraction)
+     - 0
+     - +10.3 (router's extraction)
+     - 0
+     - 0 (router)
+     - 76,747 (highest effort)
+     - n/a
+   * - `clock-01 <clock-01.rst>`_
+     - 4821605
+     - tree stage with gates copied by region (trial), then split in the RTL
+     - +80.4 (tree stage, estimates)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 1,369 hold buffers at the tree
+     - n/a
+   * - `final-03 <final-03.rst>`_
+     - 16c5cfd
+     - GDS, whole sign-off from a clean checkout (PASS)
+     - +154.7 (func SS, extracted)
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 67,424
+     - 10,108
+   * - `ir-02 <ir-02.rst>`_
+     - 16c5cfd
+     - IR report of the routed grid at 1.25 times the workload
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
