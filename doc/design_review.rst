@@ -57,12 +57,12 @@ The Cover column names the testbench runs (workload, latency, opcodes, errors, t
      - About 65 mW gives about 10 mA a bump. With M9 straps only under the bump columns and one feed point a bump, the static drop estimate is 2.7 to 3% against the 2.4% judged at the workload's power.
      - high
      - Full M8 and M9 meshes at their widest straps with both nets under every pad, feed points on every strap of the bump's net under the pad, wide M5 and M6 over the macros, and a drop budget per bump and per layer.
-     - Run ir-01 (estimate on the trial placement, 1.79% on VDD at 1.25 times its load) and run final-02 (sign-off's check on the routed design fed at the bumps, 0.89% at the workload).
+     - Run ir-01 (estimate on the trial placement, 1.79% on VDD at 1.25 times its load), run final-03 (sign-off's check on the routed design fed at the bumps, 1.00% at the workload) and run ir-02 (the routed grid at 1.25 times the workload, 1.43% on VDD).
    * - R9
      - SRAM input hold buffers, scan shift hold buffers and the clock tree turn a netlist of 50,000 cells into 57,000 to 60,000 placed cells.
      - medium
      - ``ENTRIES`` is chosen so that the projected placed count (synthesis plus layout's additions) comes nearest 50,000.
-     - Run synth-01 (synthesized count and projection, 72,800 to 75,700) and run final-02 (77,325 placed, 11,424 of them hold buffers). The planned 50,000 is missed and stays open.
+     - Run synth-01 (synthesized count and projection, 72,800 to 75,700), run final-02 (77,325 placed, 11,424 of them hold buffers), runs hold-01 and cells-01 (the hold buffers by cause and the count by unit) and run final-03 (67,424 placed, 2,737 of them hold buffers). The planned 50,000 is missed and stays open; the specification's section Placed cell count derives the 67,000 that the frozen function needs.
    * - R10
      - The farthest SRAM pins lie about 415 um apart, so the pull scheduler is about 250 um of routing from one of them, not 160 um.
      - low

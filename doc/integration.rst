@@ -6,7 +6,7 @@ Douzaine-WPM is delivered as a flat hard macro, ``wpm_top``, with ``ENTRIES`` = 
 The accelerator places two of them, one for each x16 CXL port, each between its write-back engine to the north and its CXL.cache link layer to the south.
 The block contains ten SRAM macros and its own power grid on M8 and M9, and it uses M1 to M7 for signals, so no layer is left for chip routing over it.
 Its outline is a 5:1 rectangle derived from the synthesized area at 48% utilization and fixed at RTL freeze.
-In run place-01 the die is 488.7 × 97.7 um, with the core 1.08 um inside it on every side.
+The die is 488.7 × 97.7 um, with the core 1.08 um inside it on every side.
 
 The function, the ports and the registers are specified in the specification and the interface specification of this repository.
 These notes cover what the chip must provide and respect at the boundary.
@@ -14,27 +14,47 @@ These notes cover what the chip must provide and respect at the boundary.
 Hand-off views
 ==============
 
-``make views`` builds the views below from the routed block into build/pnr/views/ (wpm_top.gds, .lef, .v, .spef, .sdc and wpm_top_SS.lib, wpm_top_TT.lib, wpm_top_FF.lib).
-The stages before it can also be run one by one (``make synth``, ``make floorplan``, ``make place``, ``make cts``, ``make route`` and ``make final``).
+``make views`` writes the views below from the routed block in build/pnr (final.odb and the files beside it) into build/pnr/views/, and ``VIEWS_DIR`` moves them.
+Each view that is written rather than copied comes from a session of its own, and nothing in the step rebuilds the layout.
+A check then reads every view back and prints a figure for each (check/views.log).
+The figures that the views carry are those of run final-03.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 14 20 36 30
 
    * - View
-     - Contents
+     - Files
+     - How it is made
+     - What it leaves out
    * - GDS
-     - The routed layout with the standard cells and the SRAM macros merged in.
+     - wpm_top.gds
+     - A copy of the flow's final GDS, with the standard cells merged in. It is read back by KLayout, which checks the single top cell, its size against the die and the ten SRAM instances.
+     - The SRAMs' own layout. The kit holds fakeram_256x128 and fakeram_256x64 as LEF and Liberty only, so their cells in the GDS are empty, and a chip GDS must take their layout from the memories' own source.
    * - LEF abstract
-     - The outline, the signal pins with their layers, the VDD and VSS pins on M8 and M9, and the obstructions of the routed block.
+     - wpm_top.lef
+     - Written from the routed database. The signal pins keep their shapes and layers (M5 on the north and south edges, M4 on the west and east edges). Every M8 and M9 strap is part of the VDD or VSS pin, and M1 to M7 are blocked over the whole die.
+     - The block's own wiring. M8 and M9 carry no obstruction because their shapes are the supply pins, so the chip must not route over the block on any layer.
    * - Liberty timing models
-     - One model for each corner (SS at 0.63 V and 100 C, TT and FF), each written with only its corner loaded and without the ports' driving cells. The models leave out the bounds on the crossings between the two clocks.
+     - wpm_top_SS.lib, wpm_top_TT.lib, wpm_top_FF.lib
+     - One model for each corner (SS at 0.63 V and 100 C, TT and FF), each written with only its corner's libraries loaded, its own SPEF and the ``func`` constraints read without their driving cells.
+     - The ``shift`` mode, the bounds on the crossings between ``core_clk`` and ``reg_clk`` and the reset bounds (see Timing exceptions at the chip), and the ports' driving cells, which the chip's own drivers replace.
    * - Routed netlist
-     - Verilog of the routed block, with the scan flops, the stitched chains, the clock tree and the hold buffers, and the SRAMs as macro instances.
+     - wpm_top.v
+     - A copy of the flow's final netlist, with the scan flops, the stitched chains, the clock tree, the hold buffers and the SRAMs as macro instances.
+     - Fill, decap and tap cells, which have no logic.
    * - SPEF
-     - The parasitics extracted from the routed block, one RC set for both corners.
+     - wpm_top_SS.spef, wpm_top_TT.spef, wpm_top_FF.spef
+     - Each corner is extracted from the routed database in a session of its own with the platform's extraction rules. Each model is written from its own corner's file, and the check reads the SS and FF files back with the netlist.
+     - The rules hold a single process corner, so the three files carry the same parasitics as the flow's own final.spef (same nets, total capacitance within 0.1%), and the corners differ only in their cell libraries.
    * - SDC
-     - The block's constraints in the ``func`` mode as sign-off reads them; the source in flow/constraints/wpm.sdc holds both modes.
+     - wpm_top_func.sdc, wpm_top_shift.sdc
+     - The constraints of flow/constraints/wpm.sdc for one mode, written after the clock tree in a session of their own, with each port budget referred to a register near the mean clock arrival at SS and FF. The driving cells name no library, so each corner takes its own buffer.
+     - The layout flow's own mode, which leaves ``scan_en`` free.
+
+The check compares each abstract pin with its port shape by shape, the supply pins with the M8 and M9 straps, and the pins of each model with the ports.
+It times the three models under a top of their own and requires clock-to-output to be longest at SS and shortest at FF.
+It also times the netlist with each corner's SPEF in both modes at SS and FF, which gives the block's worst setup and hold slack from the views alone.
 
 The SRAM Liberty has a typical view only, so every timing figure of a path through an SRAM is an estimate, and the block's own constraints derate the SRAMs by 10%.
 
@@ -132,6 +152,19 @@ Inputs are assumed to be driven by BUFx4_ASAP7_75t_L, and every output drives 5 
      -
      - asynchronous
 
+Timing exceptions at the chip
+=============================
+
+The bounds on the crossings and on the reset pins given under Clocks and resets (``set_max_delay 1.0 -ignore_clock_latency`` with ``set_false_path -hold``) were met in the sign-off of run final-03.
+A Liberty model has no arc for a path between two of the block's own registers, and no bound that ignores clock latency, so the models carry none of them.
+They give ``rst_n`` a setup check against ``clk``, and ``reg_rst_n`` setup checks against ``clk`` and ``reg_clk``, with no hold check on either.
+
+The chip must therefore apply the following constraints instead.
+
+* The clocks on ``clk`` and ``reg_clk`` are asynchronous to each other, and no chip path may be timed from one to the other through the block. ``reg_*`` is timed against the clock on ``reg_clk`` and the other functional ports against the clock on ``clk``.
+* ``rst_n`` and ``reg_rst_n`` are driven from their reset sources with ``set_false_path -hold`` to the pins, and the chip keeps the path from each source within its setup check, since the block synchronizes them in two flops.
+* Where the chip times the block flat from wpm_top.v and a SPEF, it applies the block's own exceptions: ``set_max_delay 1.0 -ignore_clock_latency`` from ``reg_clk`` to ``core_clk`` and from ``core_clk`` to ``reg_clk``, ``set_false_path -hold`` both ways, and ``set_max_delay 1.0 -ignore_clock_latency`` with ``set_false_path -hold`` from ``rst_n`` and ``reg_rst_n``. wpm_top_func.sdc and wpm_top_shift.sdc hold them as written.
+
 Pins
 ====
 
@@ -164,18 +197,199 @@ The control pins of both long edges lie over the control region in the middle, w
      - ``scan_en``, ``scan_in``, ``scan_out``, above the byte enable SRAMs
      - 33
 
-Power
-=====
+Power grid and bumps
+====================
 
-VDD and VSS are full meshes of alternating straps on M8 (horizontal) and M9 (vertical) over the whole block, with no ring.
-The block expects bumps on a 50 um pitch whose first point lies at (25, 25) um from the die's lower-left corner, with VDD where the column and row numbers add up to an even number and VSS elsewhere.
-On the die of run place-01 that is two rows and ten columns, 20 bumps, ten for each rail.
-The bump file ``flow/bumps.csv`` lists every bump with its name, net, centre, pad size (16 um) and the number of M9 straps of its net under the pad.
-It is generated from the floorplan by ``flow/bumps.tcl``, which also writes the feed points that sign-off uses, so it must be generated again (``make bumps``) whenever the outline changes.
+The block carries its own grid from M1 to M9, without a ring, and takes its supply only from bumps above it.
+M8 and M9 are full meshes over the whole die and carry no signals, M5 and M6 tie the meshes to the cells and to the SRAMs, and M1 and M2 carry the followpins.
+The grid is built by flow/pdn.tcl in the floorplan step, and the figures below are those of the routed database of run final-02. The floorplan and grid scripts have not changed since, so run final-03 carries the same grid.
+The specification's section Power grid and bumps sets the limit, splits the budget between the layers and estimates each part, and this section does not repeat that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 14 48
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of a net (um)
+     - Placement
+   * - M9
+     - vertical
+     - 1.5
+     - 5.0
+     - VSS centred at x = 1.25 + 5k and VDD at x = 3.75 + 5k um from the die's left edge, from the south die edge to the north (98 VSS and 97 VDD straps). They are the supply pins of the abstract.
+   * - M8
+     - horizontal
+     - 1.5
+     - 5.0
+     - VSS centred at y = 1.25 + 5k and VDD at y = 3.75 + 5k um, from the west die edge to the east (20 VSS and 19 VDD straps). Also supply pins of the abstract.
+   * - M7
+     - 
+     - 
+     - 
+     - Via stack landings only.
+   * - M6, cell regions
+     - horizontal
+     - 0.288
+     - 5.0
+     - VSS at y = 2.5 + 5k and VDD at y = 5.0 + 5k um, in the 1.0 um gaps between the M8 straps, because the M5 to M8 stacks cannot pass through an M6 strap.
+   * - M6, over SRAMs
+     - horizontal
+     - 0.544
+     - 5.0
+     - VSS at y = 2.524 + 5k and VDD at y = 5.024 + 5k um, leaving tracks for the bank controls that run along the macro row.
+   * - M5, cell regions
+     - vertical
+     - 0.12
+     - 5.4
+     - A VSS and a VDD strap 0.72 um apart in each 5.4 um (VSS at x = 2.28 + 5.4k, VDD at x = 3.0 + 5.4k um), narrow because the buses cross the channels and the control region on M5.
+   * - M5, over SRAMs
+     - vertical
+     - 0.984
+     - 4.0
+     - Nets alternating every 2.0 um over each macro and its 0.5 um halo, tied to the macro's M4 rails.
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - Followpins on every boundary of the 0.27 um rows, nets alternating.
+
+Both M8 and M9 alternate the nets every 2.5 um with VSS first, so that each bump pad of 16 um holds three straps of its own net on each layer.
+The widest M8 and M9 wire that keeps the 1.0 um spacing that the kit asks between wide wires at that alternation is 1.5 um, which is the width used.
+The SRAM grid is a grid of its own over the ten macros (fakeram_256x128 and fakeram_256x64 by cell name), which replaces the M5 and M6 straps of the cell regions there and adds the M4 to M5 vias onto the macros' rails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 16 16
+
+   * - Via stack
+     - Where
+     - VDD
+     - VSS
+   * - M8 to M9
+     - Every crossing of two straps of one net, 13 × 13 cuts
+     - 1,843
+     - 1,960
+   * - M5 to M8
+     - Every crossing of an M8 strap with an M5 strap of its net, at most 4 × 4 cuts (4 cuts on the 0.12 um straps), because a larger stack would leave M6 and M7 landings wider than the layers allow
+     - 1,811
+     - 1,988
+   * - M2 to M5
+     - Every crossing of a followpin with an M5 strap of its net, one stack of 3, 2 and 2 cuts
+     - 9,625
+     - 9,831
+   * - M4 to M5
+     - The SRAMs' M4 rails under the wide M5 straps
+     - 3,928
+     - 4,399
+
+Strap sizes
+-----------
+
+Most of the current flows sideways in M8 and M9, because the 97.74 um die lies under only two bump rows.
+The sizes follow from the current that each strap carries at the limit's load and at the lowest supply, as follows.
+
+* Load. The workload drew 61.4 mW at the typical corner in the sign-off of run final-02 and 60.2 mW in run final-03, and the sizes take the higher, so 1.25 times that is 76.8 mW. At the slow corner's 0.63 V that is 122 mA on each rail. Taking the power as unchanged at 0.63 V is an assumption on the safe side, since the cells draw less there.
+* Per bump. Ten bumps serve each rail, one in every 50 um column band of the die, so each carries 12.2 mA. The three straps of its net under the pad take 4.1 mA each, 2.7 mA per micron of width.
+* Lateral current. A bump in the row at y = 25 um serves 72.7 um of its band to the north, 74% of the band's load, so 9.1 mA flows north past it. The band holds ten M9 straps of each net, so each carries 0.91 mA, drawn off evenly along its length.
+* M9 width. A strap of width w that carries I evenly drawn off over a length L drops I × (0.401 ohm / w) × L / 2. With the mesh's share of the budget, 7.0 of 16.8 mV in the specification, taken at 3% of 0.63 V (7.9 mV), the straps alone would need w of 0.91 mA × 0.401 ohm × 72.7 um / (2 × 7.9 mV) = 1.7 um. At 1.5 um they drop 8.8 mV in that case. The same-net bumps of the neighbouring bands lie in the other row, 50 um away in x, and take part of that load through M8, so the grid stays within the budget at 1.5 um, as the analysis below shows.
+* M8 width. Each M8 strap gathers the load of its 5 um row over the 25 um from the band's edge to the bump column, 0.31 mA, and drops about 1.0 mV at the same 1.5 um.
+
+Bumps and feed points
+---------------------
+
+The bumps lie on a 50 um grid whose first point is at (25, 25) um from the die's lower-left corner, with VDD where the column and row numbers add to an even number and VSS elsewhere.
+On the 488.70 × 97.74 um die that is two rows (y = 25 and 75 um) and ten columns (x = 25 to 475 um), 20 bumps and ten for each rail, and every column band holds one bump of each net.
+The pad is taken as 16 × 16 um.
+
+flow/bumps.tcl makes the bump file from the floorplan database (``make bumps``), so it must be made again whenever the outline or the grid changes.
+It places a bump at every grid point whose pad lies wholly within the die, gives it its net by the parity rule, and finds the M9 straps of that net that lie wholly under the pad.
+A bump with fewer than two such straps stops the script.
+It writes the bump file flow/bumps.csv, one line for each bump after a comment line and a header, with the columns below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Column
+     - Contents
+   * - name
+     - ``bump_rRcC``, with the row R counted from the south and the column C from the west, both from 0
+   * - net
+     - VDD or VSS
+   * - x_um, y_um
+     - The bump's centre in microns from the die's lower-left corner
+   * - pad_um
+     - The side of the square pad, 16 um
+   * - straps
+     - The number of M9 straps of the bump's net wholly under the pad, 3 for every bump of the current grid
+
+It also writes signoff/wpm.bumps.toml, the feed points that sign-off's drop analysis uses.
+Each bump is fed on every M9 strap of its net under its pad, at four points on the strap's centre line 6 and 2 um either side of the bump's centre, so twelve points a bump and 120 a rail.
+
+IR report
+---------
 
 The specification's limit of 3% static drop per rail at 1.25 times the power of the peak workload is the block's own share.
 The drop in the chip's package, bumps and upper grid adds to it, so the chip's budget must allow for both.
-Run ir-01 estimated 1.79% on VDD and 1.26% on VSS at 1.25 times the load of the trial placement, fed at the bumps above.
+
+``make ir-report`` analyses the routed grid (final.odb) once for each rail at 1.25 times the peak workload's power and writes the report, the voltage of every supply pin and a map of the drop (ir_map.png) into build/pnr/ir_report/.
+The workload's activity comes from the testbench's full-rate drain (random lines and byte enables, both banks every cycle), run on the routed netlist, over the window in which the testbench measures the line rate.
+Each SRAM counts at the specification's figure, 4 mW for a 256x128 and 2.5 mW for a 256x64, or at its Liberty figure where that is higher, as sign-off counts it, and every other instance at the power of its own activity.
+Each bump feeds its rail as a source of its pad's size, at the typical corner's 0.7 V. The layers and vias take the sheet and via resistances that the specification lists, and M3 and M4, which it does not list, take 0.654 and 0.487 ohm per square.
+The drop by layer is the part by which the worst drop falls when the layers of a group are given no resistance, from the top down.
+
+On the routed database of run final-03 the report reads as below (run ir-02).
+The workload drew 63.9 mW (26.2 mW in the cells and 37.7 mW in the SRAMs as counted, against 28.6 mW by their Liberty), so the analysis ran at 79.9 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure at 1.25 times the workload (limit 3%, 21 mV)
+     - VDD
+     - VSS
+   * - Worst drop
+     - 9.98 mV (1.43%)
+     - 9.34 mV (1.33%)
+   * - Where (um from the die's lower-left corner)
+     - (400.46, 20.79), slice 3's channel
+     - (400.46, 21.06), slice 3's channel
+   * - Mean drop over the supply pins
+     - 2.07 mV
+     - 2.03 mV
+   * - Bump feed and M9
+     - 1.81 mV
+     - 1.82 mV
+   * - M8
+     - 0.33 mV
+     - 0.43 mV
+   * - V5 to V7 stacks, M5 to M7
+     - 0.75 mV
+     - 1.04 mV
+   * - V1 to V4, M1 to M4 and the followpins
+     - 7.10 mV
+     - 6.05 mV
+
+Both worst points lie in a channel near the ends of cell rows, where the followpins stop at a macro.
+The mesh and the stacks take less than the specification's shares for them, and the followpins with their single-cut stacks take more than their share (3.0 mV at the workload's own power, 3.75 mV at this load), which the rest of the budget covers.
+
+The power and the drop rest on the SRAMs' typical-only Liberty and the specification's SRAM figures, so they are estimates.
+Sign-off's own analysis of the same layout, fed at the points above at the workload's own power, is given in run final-03.
+The trial placement's estimate of run ir-01 read 1.79% on VDD and 1.26% on VSS at 1.25 times its load.
+
+Placing two instances
+=====================
+
+The accelerator places two instances, one for each x16 CXL port, and each must respect the rules below.
+
+* Orientation. Every instance is placed R0. Only then do the pins face their neighbours (write-back engine north, link layer south, register port west), and only then does every bump pad cover three straps of its own net. Mirrored about the y axis, the VSS straps would move by 1.2 um and a VSS pad would cover only two.
+* Bump alignment. The instance's lower-left corner lies 25 um west and 25 um south of a VDD bump of the chip's 50 um checkerboard, so that the block's own bump at (25, 25) is VDD. The origins of two instances therefore lie a whole number of 50 um steps apart in x and in y, and the two numbers add to an even number. Side by side at the same height the nearest legal pitch is 500 um, which leaves a gap of 11.3 um between them, and the next is 600 um.
+* Keep-outs. The abstract blocks M1 to M7 over the whole die, and M8 and M9 are its supply pins, so no chip wire may cross the instance on any layer. The chip's own M8 and M9 straps can continue the block's at the die edge only where they match its widths and positions (VSS at 1.25 + 5k and VDD at 3.75 + 5k um from the instance's origin). Elsewhere they must stop with the kit's 1.0 um wide-wire spacing from the die edge.
+* Straight routes over the channels. On the north and south edges the data and byte enable pins lie on M5 at a 0.096 um pitch, 128 pins over each slice's channel (x = 41.8 to 414.4 um for the data buses and 450.9 to 467.4 um for the byte enables, from the instance's origin). The chip must keep M5 free, and its own cells and macros out, in the strips directly north and south of these pins as far as the write-back engine and the link layer, so that each bus runs straight in. The control pins lie over the control region in the same way.
+* Edge pins. The register port's 81 pins (M4) leave the west edge and the 33 scan pins (M4) the east edge. At the 500 um pitch they share the 11.3 um gap between the two instances, so the chip must turn them onto its vertical layers there, or place the instances at the 600 um pitch.
+* Supply. Each instance takes its bumps as listed in flow/bumps.csv, 20 of them, and the chip's share of the drop adds to the block's own 3% (see IR report).
 
 Scan
 ====

@@ -7,7 +7,8 @@ The write-back engine passes in D2H write requests that it has already issued to
 The block stores the line, matches every H2D response to the entry that its CQID names, sends the line on the D2H data channel when the host pulls it, and returns one completion for each request once it has every response it needs and its data has left.
 The accelerator carries two copies, one for each x16 CXL port.
 
-The block is implemented flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with ten SRAM macros, and was planned at about 50,000 placed cells.
+The block is implemented flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with ten SRAM macros.
+It was planned at about 50,000 placed cells, and its frozen function needs about 67,000 (see Placed cell count).
 It takes one line in and sends one line out every cycle (64 GB/s) when the write and the pull of a cycle fall in different banks.
 The ports, their timing and the registers are specified in the interface specification of this repository.
 
@@ -423,16 +424,64 @@ The core performs the access once and raises its acknowledge, which two ``reg_cl
 The crossings are the request, the held address and data, the acknowledge, the read data and the register reset into ``core_clk``.
 Each is bounded by ``set_max_delay -ignore_clock_latency`` of one ``core_clk`` period (1.0 ns) with ``set_false_path -hold``, never by a clock group.
 
+Clock distribution
+==================
+
+``core_clk`` enters at ``clk`` on the north edge above the control region.
+The tree builder makes one tree from the pin, with a BUFx24 root and BUFx12 buffers on M4 and above, and its skew is bounded to 30 ps, which keeps the port registers within sign-off's 30 ps of the mean.
+Every clock gate clocks registers of one region of the floorplan only (see Scan and clock gating), so the trunk feeds each region's gates and leaves, and no gated net crosses the strip.
+``reg_clk`` enters on the west edge and has a small tree of its own in the register column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Quantity
+     - Budget
+     - Rebuilt layout, SS / FF (run final-03)
+   * - ``core_clk`` insertion delay
+     - under 350 ps at SS
+     - 271.9 / 162.6 ps (median)
+   * - Spread of the register arrivals, whole block
+     - 40 ps
+     - 34.3 / 35.2 ps
+   * - Spread within a region
+     - 30 ps
+     - 13.9 to 26.6 / 10.9 to 28.4 ps
+   * - Port registers from the mean arrival
+     - 30 ps (sign-off's bound)
+     - 20.5 / 15.8 ps (sign-off: 22.6 ps at SS)
+   * - SRAM clocks
+     - 60 ps ahead of the earliest register that drives the SRAM, and at most 110 ps ahead of the latest read register
+     - 197 to 222 / 125 to 141 ps, against registers from 261 / 148 ps
+   * - ``reg_clk`` insertion delay and spread
+     - 150 ps, 20 ps
+     - 97.6 / 60.5 ps, 6.7 / 4.5 ps
+
+The SRAM clock pins are taken off the clock net before the tree is built, since the builder would put them on a tree of their own, clocked well ahead of the registers.
+Once the tree stands, each SRAM gets a branch of two buffers: one beside a tree net whose arrival is chosen for the SRAM's aim, and one at the SRAM's clock pin.
+The aim follows from the macro's figures.
+Its inputs need 50 ps of hold and 50 ps of setup, and its read data leave 218 ps after the clock edge (typical view, derated by 10%).
+At the tree stage the SRAM inputs had 508 ps of setup slack, the read path into the read registers 650 ps, and the hold of the read data 159 ps at SS, so an SRAM can be clocked ahead of its registers at no cost.
+Clocking it 60 ps ahead of the earliest register that launches into it covers most of its input hold without buffers, and keeping it no more than 110 ps ahead of its latest read register leaves the read registers about 40 ps of hold at SS.
+The write data registers of a slice sit behind their slice's clock gate, which the builder clocks earlier than the median register, so the aim is taken per SRAM from its own registers and not from the median.
+The SRAM branches are long wires, and sign-off reads the hold of the SRAM inputs about 6 ps below the layout's own extraction, so the layout's constraints give the SRAM clock pins 6 ps more hold uncertainty in the flow mode alone.
+
 Scan and clock gating
 =====================
 
-Full scan uses SDFH flops, which are swapped in after the floorplan and stitched by location after global placement into 16 chains.
+Full scan uses SDFH flops, which are swapped in after the floorplan and stitched into 16 chains.
 Chains 0 to 14 hold the ``core_clk`` flops and chain 15 the ``reg_clk`` flops, each chain lies in one clock domain, and no chain ends on the first stage of a synchronizer.
 The core flops are spread evenly over chains 0 to 14.
+A first stitching by location after global placement gives the placer the chains' nets.
+Once the clock tree stands, the chains are stitched again by leaf: the leaves are taken from south to north, each chain takes an equal share of the flops, runs west through the southern half of its leaves and back east through the northern half, and visits each leaf once.
+A hop within a leaf then sees no skew, and only hops between leaves need hold delay.
 SDFH has only a QN output, so a chain inverts at every flop, and ``scan_out`` shows ``scan_in`` delayed by the chain's length and inverted when that length is odd.
 
 Clock gates are ICG cells behind ``wpm_clock_gate``, with the test enable tied to ``scan_en`` so that every gated clock runs in shift.
-They gate the SRAM read registers, the D2H output queue, the write buffer and each group of tracker entries.
+They gate the SRAM read registers and write data of each slice, each group of tracker entries, each D2H output queue entry and each write buffer slot.
+A queue entry and a write slot span the whole strip, so each has three gates on one enable, one for each region of the floorplan: data 0 and 1 (west), data 2 and 3 with the byte enables (east), and the entry's own fields (control region).
+That gives 39 gates, none of whose registers lie in more than one region.
 
 Floorplan
 =========
@@ -440,6 +489,7 @@ Floorplan
 The outline is a 5:1 rectangle whose area is the synthesized cell area with scan flops plus the macro area, divided by the starting utilization of 48%.
 It was fixed at RTL freeze from the netlist of run final-01, and later netlists keep it.
 The RTL is frozen as of commit 8ab069d. A later change to it needs its reason from a report, a review finding or a failing test.
+Commit 4821605 split the clock gates of the D2H queue entries and the write slots by region, which changes no register and no function, for the reason recorded in run clock-01.
 
 .. list-table::
    :header-rows: 1
@@ -517,6 +567,87 @@ Pins on the north and south edges use M5, and pins on the west and east edges us
    * - East
      - ``scan_en``, ``scan_in``, ``scan_out``
      - 33
+
+Placed cell count
+=================
+
+The plan put the block at about 50,000 placed cells, from about 12,400 flops of which the tracker's 512 entries of 14 bits were 7,168.
+At ``ENTRIES`` = 384, the smallest size accepted, the RTL holds 13,774 registers, because the line data is staged nine times outside the SRAMs and the decoded responses are copied for each group of entries.
+Every register is kept by name through synthesis, and the count below matches the netlist unit by unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 10 10 10 10
+
+   * - Unit
+     - Registers counted from the RTL
+     - Registers
+     - Synthesized cells
+     - Cells per register
+     - Placed cells
+   * - Tracker
+     - 384 entries of 14 bits (5,376), the sweep pointer with its group copies (111), the aging tick (33), group reductions of 12 bits in 6 groups (72), sweep result (11)
+     - 5,603
+     - 34,667
+     - 6.19
+     - 36,299
+   * - Pull scheduler
+     - pull table of 32 slots of 26 bits with its count (838), D2H output queue of 4 beats of 590 bits (2,360), push stage and beat pipeline (94), tracker pull port (111), credits, counts and output selects (33)
+     - 3,436
+     - 14,537
+     - 4.23
+     - 16,540
+   * - Line buffer
+     - write data of 4 × 128 + 64 bits (576), read data of both banks (1,152), SRAM controls of 24 bits in 5 slices (120)
+     - 1,848
+     - 3,352
+     - 1.81
+     - 4,765
+   * - Write port
+     - two buffer slots of 588 bits (1,176), the allocate port with its group copies (134), pointers and ready (12)
+     - 1,322
+     - 1,417
+     - 1.07
+     - 3,720
+   * - Response decode
+     - H2D input stage less 8 unread header bits (60), decoded lanes (67), CQID copies for 6 groups (282), snoop buffer and its copies (143)
+     - 552
+     - 836
+     - 1.51
+     - 1,326
+   * - Completion
+     - queue of 32 × 11 bits (352), push registers (84), pointers and count (43), output stage (26)
+     - 505
+     - 2,342
+     - 4.64
+     - 2,647
+   * - Register block
+     - six 32-bit counters with carry and all-ones flops (258), handshake and read data on both clocks (109), control (26), event registers (76), error and timeout logs (33)
+     - 502
+     - 2,239
+     - 4.46
+     - 2,102
+   * - Reset synchronizers, constant outputs
+     - three of 2 flops
+     - 6
+     - 27
+     -
+     - 25
+   * - Total
+     -
+     - 13,774
+     - 59,417
+     - 4.31
+     - 67,424
+
+Synthesized cells are counted on the netlist of run final-03 (synthesis at its highest effort), and placed cells on its routed database, each with the unit that it serves.
+Layout added 2,737 hold buffers, 442 clock buffers, 1,353 port buffers and 4,067 repair buffers and inverters (693 of them in the ``scan_en`` tree), and wrote 1,112 gates in place of 1,704 synthesized ones, so 59,417 synthesized cells became 67,424 placed (run final-03).
+
+The tracker costs about 90 synthesized cells an entry: 14 flops and some 76 gates that decode the allocate, lane, pull, snoop and sweep selects, merge both lanes into the next state and feed 20 AND-OR reductions.
+Of the 11,991 inverters, about 5,000 follow a flop's QN output (SDFH has no Q), and most of the rest follow gates whose inverting form the kit has only in the sizes below x1 that the platform bars.
+The plan's 50,000 assumed 40,000 to 43,000 synthesized cells for 12,400 registers, 2.2 to 2.5 further cells a register, where the frozen RTL needs 3.3, and it assumed some 7,000 to 10,000 cells from layout, where the rebuilt layout adds 8,000.
+The frozen function therefore needs about 59,000 cells before layout and about 67,000 placed, and 67,000 replaces the plan's 50,000 as the expected count.
+Each attempt to build it in fewer cells is recorded in run cells-01.
 
 Power grid and bumps
 ====================
