@@ -99,6 +99,16 @@ Every figure that rests on the SRAMs' typical-only Liberty is an estimate.
      - n/a
      - 1,369 hold buffers at the tree
      - n/a
+   * - `trials-01 <trials-01.rst>`_
+     - 4821605 to 16c5cfd
+     - GDS, sign-off's slack and electrical checks on five candidates
+     - +64.5 to +157.3 (func SS, extracted)
+     - 0
+     - +7.0 to +12.1
+     - 0
+     - not run
+     - about 67,000
+     - n/a
    * - `final-03 <final-03.rst>`_
      - 16c5cfd
      - GDS, whole sign-off from a clean checkout (PASS)
