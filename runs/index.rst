@@ -129,3 +129,23 @@ Every figure that rests on the SRAMs' typical-only Liberty is an estimate.
      - n/a
      - n/a
      - n/a
+   * - `drc-01 <drc-01.rst>`_
+     - 16c5cfd
+     - eight DRC draws on the released GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 in 253 of 490 windows
+     - n/a
+     - n/a
+   * - `release-1.0 <release-1.0.rst>`_
+     - 16c5cfd
+     - whole sign-off with the release bars on the final-03 build (PASS)
+     - +154.7 (func SS, extracted)
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 67,424
+     - 10,108
