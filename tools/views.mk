@@ -6,6 +6,17 @@ VIEWS_MODES   = func shift
 VIEWS_TIMING  = SS_func FF_func SS_shift FF_shift
 VIEWS_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 
+# The committed copies under views/ come from this run. The line replaces the router's own first line,
+# and its list of libraries is dropped, so that rebuilt views equal the committed ones.
+VIEWS_RECORD = release-1.1
+views_hash := \#
+views_title = Written by make views (flow/views.tcl) from the routed layout, committed from run $(VIEWS_RECORD)
+define views_stamp
+	{ printf '%s\n' '$(1) $(views_title)$(if $(2), $(2))'; \
+	  sed -e '1{/generated-by:/d}' -e '/^$(views_hash) libraries: /d' $@.new; } > $@
+	rm $@.new
+endef
+
 # each corner's libraries, named as the flow's configuration has them
 VIEWS_LIBS_SS = $$(SLOW_LIB_FILES)
 VIEWS_LIBS_FF = $$(FAST_LIB_FILES)
@@ -27,7 +38,7 @@ VIEWS_FILES       = $(VIEWS_COPIES) $(VIEWS_DIR)/$(VIEWS_NAME).lef $(VIEWS_PARAS
 # their content, the scripts or the constraints change. Nothing here rebuilds the layout.
 $(VIEWS_DIR)/views.hash: pnr-force
 	@test -f $(PNR_DIR)/final.odb || { echo "no final database in $(PNR_DIR)"; exit 1; }
-	$(call pnr_stamp,$(addprefix $(PNR_DIR)/final.,odb gds v spef) flow/views.tcl $(PNR_SDC) $(PNR_CONFIG))
+	$(call pnr_stamp,$(addprefix $(PNR_DIR)/final.,odb gds v spef) flow/views.tcl tools/views.mk $(PNR_SDC) $(PNR_CONFIG))
 
 $(VIEWS_COPIES): $(VIEWS_DIR)/$(VIEWS_NAME).%: $(VIEWS_DIR)/views.hash
 	cp $(PNR_DIR)/final.$* $@
@@ -36,7 +47,7 @@ $(VIEWS_COPIES): $(VIEWS_DIR)/$(VIEWS_NAME).%: $(VIEWS_DIR)/views.hash
 $(VIEWS_DIR)/$(VIEWS_NAME).lef: $(VIEWS_DIR)/views.hash
 	$(VIEWS_RUN) RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_abstract VIEW=abstract \
 	  VIEW_LEF=$(abspath $@).new
-	mv $@.new $@
+	$(call views_stamp,$(views_hash))
 
 # parasitics of each corner, each extracted in a session of its own
 $(VIEWS_PARASITICS): $(VIEWS_DIR)/$(VIEWS_NAME)_%.spef: $(VIEWS_DIR)/views.hash
@@ -48,13 +59,13 @@ $(VIEWS_PARASITICS): $(VIEWS_DIR)/$(VIEWS_NAME)_%.spef: $(VIEWS_DIR)/views.hash
 $(VIEWS_MODELS): $(VIEWS_DIR)/$(VIEWS_NAME)_%.lib: $(VIEWS_DIR)/$(VIEWS_NAME)_%.spef
 	$(VIEWS_RUN) RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_lib_$* VIEW=model VIEW_MODE=func \
 	  VIEW_CORNER=$* VIEW_LIB_FILES='$(VIEWS_LIBS_$*)' SPEF_FILE=$(abspath $<) VIEW_LIB=$(abspath $@).new
-	mv $@.new $@
+	$(call views_stamp,/*,*/)
 
 # signed-off constraints of each mode, each in a session of its own
 $(VIEWS_CONSTRAINTS): $(VIEWS_DIR)/$(VIEWS_NAME)_%.sdc: $(VIEWS_DIR)/$(VIEWS_NAME)_SS.spef
 	$(VIEWS_RUN) RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_sdc_$* VIEW=constraints \
 	  VIEW_MODE=$* SPEF_FILE=$(abspath $<) VIEW_SDC=$(abspath $@).new
-	mv $@.new $@
+	$(call views_stamp,$(views_hash))
 
 # each model read back under a top of its own
 $(VIEWS_DIR)/check/%.figures: $(VIEWS_DIR)/$(VIEWS_NAME)_%.lib $(VIEWS_DIR)/$(VIEWS_NAME).lef flow/views_check.tcl
