@@ -79,3 +79,15 @@ reason = "RSP_PRE, a performance hint, and the two reserved bits of each header 
 what = "constant_output"
 names = ["cmp_status[2]"]
 reason = "status codes 4 to 7 are never produced"
+
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/pnr/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/pnr/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/pnr/views/*.sdc"
