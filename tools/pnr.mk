@@ -239,26 +239,35 @@ $(PNR_IR_DIR)/workload.vcd: $(PNR_DIR)/final.v $(PNR_IR_DIR)/cells.v tb/bench.f 
 	grep -q '^BENCH PASS' $(PNR_IR_DIR)/workload.log
 	mv $@.new $@
 
-$(PNR_IR_DIR)/ir_report.txt: $(PNR_IR_DIR)/workload.vcd flow/ir_report.tcl flow/bumps.csv $(PNR_SDC)
+# Each corner takes its cells' power from its own Liberty and judges the drop against its own supply.
+PNR_IR_CORNERS        = typical fast
+PNR_IR_LIBS_typical   = $$(TC_NLDM_LIB_FILES) $$(SRAM_LIBS)
+PNR_IR_LIBS_fast      = $$(FAST_LIB_FILES)
+PNR_IR_SUPPLY_typical = $(PNR_IR_SUPPLY)
+PNR_IR_SUPPLY_fast    = 0.77
+
+$(PNR_IR_DIR)/%/ir_report.txt: $(PNR_IR_DIR)/workload.vcd flow/ir_report.tcl flow/bumps.csv $(PNR_SDC)
 	@test -f $(PNR_DIR)/final.odb || { echo "no final database in $(PNR_DIR)"; exit 1; }
-	$(PNR_RUN) NUM_CORES=$(PNR_IR_THREADS) WORK_HOME=$(abspath $(PNR_IR_DIR))/orfs \
+	@mkdir -p $(@D)
+	$(PNR_RUN) NUM_CORES=$(PNR_IR_THREADS) WORK_HOME=$(abspath $(@D))/orfs \
 	  RUN_SCRIPT=$(abspath flow/ir_report.tcl) RUN_LOG_NAME_STEM=ir_report \
 	  ODB_FILE=$(abspath $(PNR_DIR))/final.odb SPEF_FILE=$(abspath $(PNR_DIR))/final.spef \
-	  IR_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIBS)' IR_SUPPLY=$(PNR_IR_SUPPLY) IR_SCALE=$(PNR_IR_SCALE) \
+	  IR_LIB_FILES='$(PNR_IR_LIBS_$*)' IR_CORNER=$* IR_SUPPLY=$(PNR_IR_SUPPLY_$*) IR_SCALE=$(PNR_IR_SCALE) \
 	  VCD_FILE=$(abspath $<) VCD_SCOPE=wpm_tb/dut SIM_LOG=$(abspath $(PNR_IR_DIR))/workload.log \
-	  BUMP_FILE=$(abspath flow/bumps.csv) IR_DIR=$(abspath $(PNR_IR_DIR)) > $(PNR_IR_DIR)/ir_report.log 2>&1 \
-	  || { rm -f $@; tail -20 $(PNR_IR_DIR)/ir_report.log; exit 1; }
+	  BUMP_FILE=$(abspath flow/bumps.csv) IR_DIR=$(abspath $(@D)) > $(@D)/ir_report.log 2>&1 \
+	  || { rm -f $@; tail -20 $(@D)/ir_report.log; exit 1; }
 
-$(PNR_IR_DIR)/ir_map.png: $(PNR_IR_DIR)/ir_report.txt flow/ir_map.py
-	$(or $(PYTHON_EXE),python3) flow/ir_map.py --voltages $(PNR_IR_DIR)/VDD.voltage.csv $(PNR_IR_DIR)/VSS.voltage.csv \
-	  --bumps flow/bumps.csv --supply $(PNR_IR_SUPPLY) --output $@ \
+$(PNR_IR_DIR)/%/ir_map.png: $(PNR_IR_DIR)/%/ir_report.txt flow/ir_map.py
+	$(or $(PYTHON_EXE),python3) flow/ir_map.py --voltages $(@D)/VDD.voltage.csv $(@D)/VSS.voltage.csv \
+	  --bumps flow/bumps.csv --supply $(PNR_IR_SUPPLY_$*) --output $@ \
 	  --width $$(sed -n 's/^Die \([0-9.]*\) x \([0-9.]*\) um.*/\1/p' $<) \
 	  --height $$(sed -n 's/^Die \([0-9.]*\) x \([0-9.]*\) um.*/\2/p' $<)
 
 .PHONY: pnr-ir-report
-pnr-ir-report: $(PNR_IR_DIR)/ir_map.png
-	@cat $(PNR_IR_DIR)/ir_report.txt
-	@echo "map: $(PNR_IR_DIR)/ir_map.png"
+pnr-ir-report: $(foreach corner,$(PNR_IR_CORNERS),$(PNR_IR_DIR)/$(corner)/ir_map.png)
+	@for corner in $(PNR_IR_CORNERS); do \
+	  cat $(PNR_IR_DIR)/$$corner/ir_report.txt; echo "map: $(PNR_IR_DIR)/$$corner/ir_map.png"; \
+	done
 
 # clock tree figures of a stage's database, one corner a session
 PNR_CLOCK_LIBS_slow = $$(SLOW_LIB_FILES)

@@ -1,4 +1,4 @@
-.PHONY: scan-place scan-final scan-broken
+.PHONY: scan-place scan-final scan-broken scan-shift-place scan-shift-final
 
 # chain table read from the netlist: length and inversions of each chain
 $(foreach stage,$(DFT_STAGES),$(DFT_DIR)/$(stage)/chains.json): $(DFT_DIR)/%/chains.json: $(DFT_DIR)/%.v tb/scan/chains.py tb/gates/netlist.py $(DFT_LIBS)
@@ -9,6 +9,14 @@ $(foreach stage,$(DFT_STAGES),$(DFT_DIR)/$(stage)/chains.json): $(DFT_DIR)/%/cha
 DFT_SCAN = poppy sim -nospecify --threads $(DFT_THREADS) tb/scan/scan_tb.sv $(DFT_SRAM_MODELS) --top scan_tb
 
 scan-place scan-final: scan-%: $(DFT_DIR)/%.v $(DFT_DIR)/%/cells.v $(DFT_DIR)/%/chains.json tb/scan/scan_tb.sv
+	$(MAKE) --no-print-directory scan-shift-$*
+
+# The shift alone, on the netlist and chain table as they stand. Nothing is remade, so that a damaged
+# netlist is shifted as it is.
+scan-shift-place scan-shift-final: scan-shift-%:
+	@for file in $(DFT_DIR)/$*.v $(DFT_DIR)/$*/cells.v $(DFT_DIR)/$*/chains.json $(DFT_DIR)/$*/scan_chains.svh; do \
+	  test -f $$file || { echo "SCAN FAIL: $$file is missing"; exit 1; }; \
+	done
 	$(DFT_SCAN) +incdir+$(DFT_DIR)/$* $(DFT_DIR)/$*.v $(DFT_DIR)/$*/cells.v > $(DFT_DIR)/$*/scan.log 2>&1; \
 	  status=$$?; tail -n 20 $(DFT_DIR)/$*/scan.log; \
 	  [ $$status -eq 0 ] && grep -q '^SCAN PASS' $(DFT_DIR)/$*/scan.log
