@@ -31,7 +31,8 @@ proc worst_drop { file net supply } {
   return [list {*}$worst $pins [expr { $total / $pins }]]
 }
 
-# typical corner, at which the specification sets the supply and sign-off judges power and drop
+# The typical corner is the one at which sign-off judges power and drop. The fast corner's higher
+# supply and leakage draw more current, so it is run as a sensitivity against its own supply.
 foreach file $::env(IR_LIB_FILES) {
   read_liberty $file
 }
@@ -96,7 +97,7 @@ dict for {layer ohms} $resistances {
   [$tech findLayer $layer] setResistance $ohms
 }
 
-# one source a bump, its pad square, at the supply of the typical corner
+# one source a bump, its pad square, at the corner's supply
 set supply $::env(IR_SUPPLY)
 set sources [dict create VDD {} VSS {}]
 foreach line [split [read_text $::env(BUMP_FILE)] \n] {
@@ -154,8 +155,8 @@ lappend lines [format "Static IR drop of %s at %.2f times the peak workload, fed
 set die [$block getDieArea]
 lappend lines [format "Die %.2f x %.2f um, supply straps on M8 and M9" \
   [expr { double([$die dx]) / [$block getDefUnits] }] [expr { double([$die dy]) / [$block getDefUnits] }]]
-lappend lines [format "Workload: %s, line rate %s, %d to %d ns; typical corner, %.2f V" \
-  [file tail $::env(VCD_FILE)] $line_rate $window_start $window_end $supply]
+lappend lines [format "Workload: %s, line rate %s, %d to %d ns; %s corner, cells' power and drop at %.2f V" \
+  [file tail $::env(VCD_FILE)] $line_rate $window_start $window_end $::env(IR_CORNER) $supply]
 lappend lines [format "Power: cells %.1f mW, SRAMs %.1f mW as counted (%.1f mW by their Liberty), workload %.1f mW, analysed %.1f mW" \
   [expr { 1e3 * $cell_power }] [expr { 1e3 * $sram_counted }] [expr { 1e3 * $sram_liberty }] [expr { 1e3 * $workload }] \
   [expr { 1e3 * $scale * $workload }]]
