@@ -334,11 +334,16 @@ IR report
 The specification's limit of 3% static drop per rail at 1.25 times the power of the peak workload is the block's own share.
 The drop in the chip's package, bumps and upper grid adds to it, so the chip's budget must allow for both.
 
-``make ir-report`` analyses the routed grid (final.odb) once for each rail at 1.25 times the peak workload's power and writes the report, the voltage of every supply pin and a map of the drop (ir_map.png) into build/pnr/ir_report/.
+``make ir-report`` analyses the routed grid (final.odb) once for each rail at 1.25 times the peak workload's power and writes the report, the voltage of every supply pin and a map of the drop (ir_map.png) into build/pnr/ir_report/typical/ and, for the fast corner, build/pnr/ir_report/fast/.
 The workload's activity comes from the testbench's full-rate drain (random lines and byte enables, both banks every cycle), run on the routed netlist, over the window in which the testbench measures the line rate.
 Each SRAM counts at the specification's figure, 4 mW for a 256x128 and 2.5 mW for a 256x64, or at its Liberty figure where that is higher, as sign-off counts it, and every other instance at the power of its own activity.
-Each bump feeds its rail as a source of its pad's size, at the typical corner's 0.7 V. The layers and vias take the sheet and via resistances that the specification lists, and M3 and M4, which it does not list, take 0.654 and 0.487 ohm per square.
+Each bump feeds its rail as a source of its pad's size. The layers and vias take the sheet and via resistances that the specification lists, and M3 and M4, which it does not list, take 0.654 and 0.487 ohm per square.
 The drop by layer is the part by which the worst drop falls when the layers of a group are given no resistance, from the top down.
+
+The report is taken at the typical corner (0.70 V, 25 C): the cells' power comes from its Liberty, the bumps feed the rails at 0.70 V and the percentage is of 0.70 V.
+That is the corner at which sign-off judges power and drop and at which the specification sets the drop budget, and the slow timing corner (0.63 V) draws less current.
+The fast corner (0.77 V, 0 C) draws the most current, so the analysis is repeated there as a sensitivity, with the fast Liberty and the percentage of 0.77 V.
+The SRAMs have no fast view and keep their figures at both corners.
 
 On the routed database of run final-03 the report reads as below (run ir-02).
 The workload drew 63.9 mW (26.2 mW in the cells and 37.7 mW in the SRAMs as counted, against 28.6 mW by their Liberty), so the analysis ran at 79.9 mW.
@@ -376,6 +381,9 @@ Both worst points lie in a channel near the ends of cell rows, where the followp
 The mesh and the stacks take less than the specification's shares for them, and the followpins with their single-cut stacks take more than their share (3.0 mV at the workload's own power, 3.75 mV at this load), which the rest of the budget covers.
 
 The power and the drop rest on the SRAMs' typical-only Liberty and the specification's SRAM figures, so they are estimates.
+At the fast corner the cells draw 33.7 mW, the workload 71.4 mW and the analysis runs at 89.2 mW (run ir-03).
+The worst drop is then 11.40 mV on VDD (1.48% of 0.77 V) and 10.42 mV on VSS (1.35%), at the same points, against the limit of 3% (23.1 mV).
+If the SRAMs' power rose with the square of the supply, the drop would rise to at most 1.65% on VDD.
 Sign-off's own analysis of the same layout, fed at the points above at the workload's own power, is given in run final-03.
 The trial placement's estimate of run ir-01 read 1.79% on VDD and 1.26% on VSS at 1.25 times its load.
 

@@ -149,3 +149,13 @@ Every figure that rests on the SRAMs' typical-only Liberty is an estimate.
      - 0
      - 67,424
      - 10,108
+   * - `ir-03 <ir-03.rst>`_
+     - 16c5cfd (layout), 9d4eb77 (script)
+     - IR report at the typical and the fast corner at 1.25 times the workload
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
