@@ -27,6 +27,10 @@ model = ["sim/fakeram_256x128.v"]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
 
+[sim]
+# the clock gate model carries the testbench check of every gate, and is kept in netlists too
+models = ["tb/wpm_gate_check.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
