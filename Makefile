@@ -41,6 +41,8 @@ ci:
 # --record or --release to the sign-off.
 SIGNOFF_ARGS ?=
 
+# The scan shift comes first, because one of sign-off's faults shifts a damaged copy of its netlist.
 signoff: synth final views
+	$(MAKE) scan-final
 	signoff run signoff/wpm.toml --out $(BUILD)/signoff/wpm $(SIGNOFF_ARGS)
-	$(MAKE) scan-final xstate-final targets-final equivalence-final check-final check-final-bad
+	$(MAKE) xstate-final targets-final equivalence-final check-final check-final-bad
