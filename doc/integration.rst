@@ -17,7 +17,11 @@ Hand-off views
 ``make views`` writes the views below from the routed block in build/pnr (final.odb and the files beside it) into build/pnr/views/, and ``VIEWS_DIR`` moves them.
 Each view that is written rather than copied comes from a session of its own, and nothing in the step rebuilds the layout.
 A check then reads every view back and prints a figure for each (check/views.log).
-The figures that the views carry are those of run final-03.
+The figures that the views carry are those of run final-03, whose layout releases 1.0 and 1.1 share.
+
+The LEF abstract, the three Liberty models and the two SDC files are also committed under views/, each with a first line that names ``make views`` and the run it was committed from.
+Every whole sign-off compares them with the views just built, and fails if they differ (Liberty figures may differ by 1% or 0.5 ps).
+The GDS, the routed netlist and the SPEF stay build products, as the repository holds no layout, netlist or parasitics, and each release record gives their sizes and SHA-256 checksums.
 
 .. list-table::
    :header-rows: 1
