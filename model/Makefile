@@ -10,17 +10,20 @@ PIPELINE = wpm_pipeline.m
 set = -e 's/^  $(1): [a-z0-9]*;/  $(1): $(2);/'
 
 PIPELINE_PAIR = $(call set,OPEN_LIMIT,2) $(call set,SNOOP_REPORTS,false) $(call set,D2H_STALLS,false)
+PIPELINE_HOLD = $(call set,SNOOP_REPORTS,false) $(call set,USE_LIMIT,3) $(call set,UQIDS,6) \
+	$(call set,QUEUE_FILLS,true)
 
 .PHONY: all faults clean
 .PRECIOUS: $(BUILD)/%.m $(BUILD)/%.c $(BUILD)/%.verifier
 
 all: $(BUILD)/message.log $(BUILD)/pipeline_single.log $(BUILD)/pipeline_pair.log \
-	$(BUILD)/pipeline_banks.log
+	$(BUILD)/pipeline_banks.log $(BUILD)/pipeline_hold.log
 
 # each fault run must fail with the named message
 faults: $(BUILD)/fault_drop_beat.fail $(BUILD)/fault_report_lag.fail \
 	$(BUILD)/fault_no_generation.fail $(BUILD)/fault_credits.fail $(BUILD)/fault_snoop_race.fail \
-	$(BUILD)/fault_ready_compare.fail $(BUILD)/fault_no_turn.fail
+	$(BUILD)/fault_ready_compare.fail $(BUILD)/fault_no_turn.fail $(BUILD)/fault_no_hold.fail \
+	$(BUILD)/fault_six_credits.fail
 
 $(BUILD):
 	mkdir -p $@
@@ -38,6 +41,9 @@ $(BUILD)/pipeline_pair.m: $(PIPELINE) | $(BUILD)
 $(BUILD)/pipeline_banks.m: $(PIPELINE) | $(BUILD)
 	sed $(PIPELINE_PAIR) $(call set,SAME_BANK,false) $< > $@
 
+$(BUILD)/pipeline_hold.m: $(PIPELINE) | $(BUILD)
+	sed $(PIPELINE_HOLD) $< > $@
+
 # fault and specification variants
 $(BUILD)/fault_drop_beat.m: $(MESSAGE) | $(BUILD)
 	sed $(call set,FAULT_DROP_SENDS_BEAT,true) $< > $@
@@ -52,7 +58,13 @@ $(BUILD)/fault_no_turn.m: $(PIPELINE) | $(BUILD)
 	sed $(PIPELINE_PAIR) $(call set,FAULT_NO_TURN,true) $< > $@
 
 $(BUILD)/fault_credits.m: $(PIPELINE) | $(BUILD)
-	sed $(call set,CREDITS,4) $(call set,OUTPUT_QUEUE,4) $< > $@
+	sed $(call set,CREDITS,4) $< > $@
+
+$(BUILD)/fault_no_hold.m: $(PIPELINE) | $(BUILD)
+	sed $(PIPELINE_HOLD) $(call set,FAULT_NO_HOLD,true) $< > $@
+
+$(BUILD)/fault_six_credits.m: $(PIPELINE) | $(BUILD)
+	sed $(PIPELINE_HOLD) $(call set,CREDITS,6) $< > $@
 
 $(BUILD)/fault_snoop_race.m: $(PIPELINE) | $(BUILD)
 	sed $(call set,SNOOP_SETTLED_AT_PULL,false) $< > $@
@@ -74,6 +86,10 @@ $(BUILD)/fault_snoop_race.expect:
 	@echo 'wrong completion status' > $@
 $(BUILD)/fault_ready_compare.expect:
 	@echo 'liveness property' > $@
+$(BUILD)/fault_no_hold.expect:
+	@echo 'output queue overflow' > $@
+$(BUILD)/fault_six_credits.expect:
+	@echo 'beat lost behind the held bank mux' > $@
 
 # build and run
 $(BUILD)/%.c: $(BUILD)/%.m
@@ -83,12 +99,12 @@ $(BUILD)/%.verifier: $(BUILD)/%.c
 	$(CC) $(CFLAGS) -o $@ $<
 
 $(BUILD)/%.log: $(BUILD)/%.verifier
-	/usr/bin/time -f 'wall %e s' ./$< > $@.tmp 2>&1 || (tail -n 60 $@.tmp; exit 1)
+	/usr/bin/time -f 'wall %e s' $< > $@.tmp 2>&1 || (tail -n 60 $@.tmp; exit 1)
 	mv $@.tmp $@
 	grep -A 4 'State Space Explored' $@
 
 $(BUILD)/%.fail: $(BUILD)/%.verifier $(BUILD)/%.expect
-	! ./$< > $(BUILD)/$*.out 2>&1
+	! $< > $(BUILD)/$*.out 2>&1
 	grep -F -f $(BUILD)/$*.expect $(BUILD)/$*.out
 	grep -A 2 'State Space Explored' $(BUILD)/$*.out
 	touch $@

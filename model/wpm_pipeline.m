@@ -2,7 +2,7 @@ const
   ENTRY_COUNT: 2;
   USE_LIMIT: 2;
 
-  -- the checked pair: OPEN_LIMIT 1 with reports and stalls, OPEN_LIMIT 2 without
+  -- reports and d2h_ready stalls are checked with one open request only
   OPEN_LIMIT: 1;
   SNOOP_REPORTS: true;
   D2H_STALLS: true;
@@ -11,8 +11,14 @@ const
   -- model entry 1 stands for index 2 (same bank as index 0) or for index 1
   SAME_BANK: true;
   CREDITS: 5;
-  OUTPUT_QUEUE: 5;
+  OUTPUT_QUEUE: 4;
   COMPLETION_QUEUE: 3;
+
+  -- host UQIDs, taken lowest first
+  UQIDS: 2;
+
+  -- set where enough requests and UQIDs can fill the output queue, which arms the covers
+  QUEUE_FILLS: false;
 
   -- the pull port writes back the snooped bit it read, so a report in the same cycle is lost
   SNOOP_SETTLED_AT_PULL: true;
@@ -20,6 +26,7 @@ const
   -- fault switches, all false in the checked model
   FAULT_NO_READY_COMPARE: false;
   FAULT_NO_TURN: false;
+  FAULT_NO_HOLD: false;
 
 type
   index_t: 0..ENTRY_COUNT - 1;
@@ -29,6 +36,9 @@ type
   gen_t: 0..1;
   age_t: 0..7;
   report_age_t: 0..2;
+  uqid_id_t: 0..UQIDS - 1;
+  uqid_count_t: 0..UQIDS;
+  credit_count_t: 0..7;
   pull_slot_t: 0..PULL_TABLE - 1;
   pull_count_t: 0..PULL_TABLE;
   beat_slot_t: 0..OUTPUT_QUEUE - 1;
@@ -55,6 +65,7 @@ type
     valid: boolean;
     index: index_t;
     opcode: opcode_t;
+    uqid: uqid_id_t;
   end;
 
   report_t: record
@@ -66,18 +77,20 @@ type
 
   pull_t: record
     index: index_t;
+    uqid: uqid_id_t;
     ready: boolean;
   end;
 
   read_t: record
     valid: boolean;
     index: index_t;
+    uqid: uqid_id_t;
     tag: gen_t;
     bogus: boolean;
   end;
 
   beat_t: record
-    index: index_t;
+    uqid: uqid_id_t;
     stalled: boolean;
     age: age_t;
   end;
@@ -102,6 +115,7 @@ type
   uqid_t: record
     busy: boolean;
     loaded: boolean;
+    index: index_t;
     gen: gen_t;
     bogus: boolean;
   end;
@@ -138,9 +152,12 @@ var
   issue_stage: read_t;
   access_stage: read_t;
   data_stage: read_t;
+  data_held: boolean;
   beat_count: beat_count_t;
   beats: array [beat_slot_t] of beat_t;
   beat_taken: boolean;
+  credit_count: credit_count_t;
+  credit_ok: boolean;
 
   -- completion queue
   completion_count: completion_count_t;
@@ -150,7 +167,7 @@ var
   -- environment and scoreboard
   engine: array [index_t] of engine_t;
   host: array [index_t] of host_t;
-  uqid: array [index_t] of uqid_t;
+  uqid: array [uqid_id_t] of uqid_t;
   score: array [index_t] of score_t;
   stale_ok: array [index_t] of boolean;
   write_waits: 0..1;
@@ -215,26 +232,48 @@ begin
   return op = OP_WRITEPULL | op = OP_GO_WRITEPULL;
 end;
 
--- a host message part is legal once the engine issued the request and the UQID is free
+-- a host message part is legal once the engine issued the request
 function part_legal(i: index_t; part: 0..1): boolean;
 begin
   if engine[i].state = ENGINE_IDLE then return false; endif;
-  if part = 0 then
-    if host[i].go_sent then return false; endif;
-    if host[i].plan = PLAN_GO_WRITEPULL & uqid[i].busy then return false; endif;
-    return true;
-  endif;
-  return host[i].plan = PLAN_GO_PULL & !host[i].pull_sent & !uqid[i].busy;
+  if part = 0 then return !host[i].go_sent; endif;
+  return host[i].plan = PLAN_GO_PULL & !host[i].pull_sent;
 end;
 
+function free_uqids(): uqid_count_t;
+var n: uqid_count_t;
+begin
+  n := 0;
+  for u: uqid_id_t do
+    if !uqid[u].busy then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+function first_free_uqid(): uqid_id_t;
+begin
+  for u: uqid_id_t do
+    if !uqid[u].busy then return u; endif;
+  endfor;
+  error "no free UQID";
+end;
+
+function lane_uqids(c: lane_choice_t): 0..1;
+begin
+  if carries_pull(part_opcode(c / 2, c % 2)) then return 1; endif;
+  return 0;
+end;
+
+-- every pull sent needs a free UQID
 function lane_legal(c0: lane_choice_t; c1: lane_choice_t): boolean;
 begin
   if c0 = 2 * ENTRY_COUNT then return c1 = 2 * ENTRY_COUNT; endif;
   if !h2d_ready then return false; endif;
   if !part_legal(c0 / 2, c0 % 2) then return false; endif;
-  if c1 = 2 * ENTRY_COUNT then return true; endif;
+  if c1 = 2 * ENTRY_COUNT then return lane_uqids(c0) <= free_uqids(); endif;
   if c1 = c0 then return false; endif;
-  return part_legal(c1 / 2, c1 % 2);
+  if !part_legal(c1 / 2, c1 % 2) then return false; endif;
+  return lane_uqids(c0) + lane_uqids(c1) <= free_uqids();
 end;
 
 function snoop_legal(c: snoop_choice_t): boolean;
@@ -258,14 +297,13 @@ begin
   return write_ready & engine[w].state = ENGINE_ISSUED & !write_pending(w);
 end;
 
-function credits_used(): 0..OUTPUT_QUEUE + 3;
+function beats_in_flight(): 0..OUTPUT_QUEUE + 3;
 var n: 0..OUTPUT_QUEUE + 3;
 begin
   n := beat_count;
   if issue_stage.valid then n := n + 1; endif;
   if access_stage.valid then n := n + 1; endif;
   if data_stage.valid then n := n + 1; endif;
-  if beat_taken then n := n - 1; endif;
   return n;
 end;
 
@@ -298,6 +336,7 @@ procedure clear_read(var r: read_t);
 begin
   r.valid := false;
   undefine r.index;
+  undefine r.uqid;
   undefine r.tag;
   undefine r.bogus;
 end;
@@ -307,6 +346,7 @@ begin
   h.valid := false;
   undefine h.index;
   undefine h.opcode;
+  undefine h.uqid;
 end;
 
 procedure clear_report(var r: report_t);
@@ -354,10 +394,11 @@ begin
   endif;
 end;
 
-procedure push_pull(i: index_t);
+procedure push_pull(i: index_t; u: uqid_id_t);
 begin
   assert pull_count < PULL_TABLE "pull table overflow";
   pulls[pull_count].index := i;
+  pulls[pull_count].uqid := u;
   pulls[pull_count].ready := tracker[i].allocated;
   pull_count := pull_count + 1;
 end;
@@ -373,12 +414,12 @@ begin
     case OP_WRITEPULL:
       assert !tracker[i].pulled & !tracker[i].dropped "repeat pull";
       tracker[i].pulled := true;
-      push_pull(i);
+      push_pull(i, h.uqid);
     case OP_GO_WRITEPULL:
       assert !tracker[i].go & !tracker[i].pulled & !tracker[i].dropped "repeat go or pull";
       tracker[i].go := true;
       tracker[i].pulled := true;
-      push_pull(i);
+      push_pull(i, h.uqid);
     case OP_DROP:
       assert !tracker[i].go & !tracker[i].pulled & !tracker[i].dropped "repeat drop";
       tracker[i].go := true;
@@ -389,24 +430,25 @@ end;
 
 -- line and bogus bit are checked where the beat enters the output queue, which keeps its order
 procedure check_beat(b: read_t);
-var i: index_t;
+var u: uqid_id_t;
 begin
-  i := b.index;
-  assert uqid[i].busy & !uqid[i].loaded "beat on a UQID the host does not wait on";
-  assert b.tag = uqid[i].gen "beat carries another request's line";
-  assert b.bogus = uqid[i].bogus "bogus bit breaks the snoop cutoff";
-  uqid[i].loaded := true;
-  undefine uqid[i].gen;
-  undefine uqid[i].bogus;
+  u := b.uqid;
+  assert uqid[u].busy & !uqid[u].loaded "beat on a UQID the host does not wait on";
+  assert b.index = uqid[u].index & b.tag = uqid[u].gen "beat carries another request's line";
+  assert b.bogus = uqid[u].bogus "bogus bit breaks the snoop cutoff";
+  uqid[u].loaded := true;
+  undefine uqid[u].index;
+  undefine uqid[u].gen;
+  undefine uqid[u].bogus;
 end;
 
 procedure take_beat(b: beat_t);
-var i: index_t;
+var u: uqid_id_t;
 begin
-  i := b.index;
-  assert uqid[i].busy & uqid[i].loaded "beat on a UQID the host does not wait on";
-  uqid[i].busy := false;
-  uqid[i].loaded := false;
+  u := b.uqid;
+  assert uqid[u].busy & uqid[u].loaded "beat on a UQID the host does not wait on";
+  uqid[u].busy := false;
+  uqid[u].loaded := false;
 end;
 
 procedure take_completion(c: completion_t);
@@ -445,14 +487,17 @@ begin
     engine[i].gen := 0;
     engine[i].uses := 0;
     undefine host[i];
-    uqid[i].busy := false;
-    uqid[i].loaded := false;
-    undefine uqid[i].gen;
-    undefine uqid[i].bogus;
     clear score[i];
     undefine score[i].report_age;
     undefine score[i].bogus;
     stale_ok[i] := false;
+  endfor;
+  for u: uqid_id_t do
+    uqid[u].busy := false;
+    uqid[u].loaded := false;
+    undefine uqid[u].index;
+    undefine uqid[u].gen;
+    undefine uqid[u].bogus;
   endfor;
 
   write_ready := false;
@@ -474,9 +519,12 @@ begin
   clear_read(issue_stage);
   clear_read(access_stage);
   clear_read(data_stage);
+  data_held := false;
   beat_count := 0;
   undefine beats;
   beat_taken := false;
+  credit_count := CREDITS;
+  credit_ok := false;
 
   completion_count := 0;
   undefine completions;
@@ -560,6 +608,9 @@ ruleset d2h_ready: boolean; cmp_ready: boolean do
     pulled_pick: pull_t;
     new_skid: array [0..1] of header_t;
     new_report: report_t;
+    hold: boolean;
+    credits: credit_count_t;
+    u: uqid_id_t;
     i: index_t;
     n: 0..PULL_TABLE;
   begin
@@ -603,7 +654,7 @@ ruleset d2h_ready: boolean; cmp_ready: boolean do
     -- arbitration: pull issue, write grant, completion places
     claims := completion_claims();
     if h2d_ready then claims := claims + 2; endif;
-    credit_free := credits_used() < CREDITS;
+    credit_free := credit_ok;
     pull_place := claims + 1 <= COMPLETION_QUEUE;
 
     write_wants := write_count > 0;
@@ -726,7 +777,17 @@ ruleset d2h_ready: boolean; cmp_ready: boolean do
       endif;
     endif;
 
-    -- read pipeline and output queue
+    -- credits, and the registered credit check of the next issue
+    credits := credit_count;
+    if beat_taken then credits := credits + 1; endif;
+    if pick != PULL_TABLE then
+      assert credits > 0 "pull issued without a credit";
+      credits := credits - 1;
+    endif;
+    credit_count := credits;
+    credit_ok := credits != 0 | d2h_transfer;
+
+    -- output queue advances one cycle after its transfer
     if beat_taken then
       for k: beat_slot_t do
         if k + 1 < beat_count then
@@ -746,29 +807,44 @@ ruleset d2h_ready: boolean; cmp_ready: boolean do
         endif;
       endif;
     endfor;
-    if data_stage.valid then
-      assert beat_count < OUTPUT_QUEUE "output queue overflow";
-      check_beat(data_stage);
-      beats[beat_count].index := data_stage.index;
-      beats[beat_count].stalled := false;
-      beats[beat_count].age := 4;
-      beat_count := beat_count + 1;
+
+    -- bank mux holds its beat while the queue is full
+    hold := data_stage.valid & beat_count = OUTPUT_QUEUE & !FAULT_NO_HOLD;
+    if hold then
+      -- a read now would reload the read registers under the held beat
+      assert !access_stage.valid "beat lost behind the held bank mux";
+      data_held := true;
+    else
+      if data_stage.valid then
+        assert beat_count < OUTPUT_QUEUE "output queue overflow";
+        check_beat(data_stage);
+        beats[beat_count].uqid := data_stage.uqid;
+        beats[beat_count].stalled := data_held;
+        if data_held then
+          undefine beats[beat_count].age;
+        else
+          beats[beat_count].age := 4;
+        endif;
+        beat_count := beat_count + 1;
+      endif;
+      data_stage := access_stage;
+      data_held := false;
     endif;
     beat_taken := d2h_transfer;
 
-    data_stage := access_stage;
     access_stage := port;
 
     if pick != PULL_TABLE then
       pulled_pick := pulls[pick];
       issue_stage.valid := true;
       issue_stage.index := pulled_pick.index;
+      issue_stage.uqid := pulled_pick.uqid;
       undefine issue_stage.tag;
       undefine issue_stage.bogus;
       i := pulled_pick.index;
       score[i].issued := true;
       score[i].bogus := score[i].reported & score[i].report_age = 2;
-      uqid[i].bogus := score[i].bogus;
+      uqid[pulled_pick.uqid].bogus := score[i].bogus;
       for k: pull_slot_t do
         if k >= pick & k + 1 < pull_count then
           pulls[k] := pulls[k + 1];
@@ -837,10 +913,13 @@ ruleset d2h_ready: boolean; cmp_ready: boolean do
           host[i].pull_sent := carries_pull(new_skid[l].opcode);
         endif;
         if carries_pull(new_skid[l].opcode) then
-          uqid[i].busy := true;
-          uqid[i].loaded := false;
-          uqid[i].gen := engine[i].gen;
-          undefine uqid[i].bogus;
+          u := first_free_uqid();
+          new_skid[l].uqid := u;
+          uqid[u].busy := true;
+          uqid[u].loaded := false;
+          uqid[u].index := i;
+          uqid[u].gen := engine[i].gen;
+          undefine uqid[u].bogus;
         endif;
       endif;
       skid[l] := new_skid[l];
@@ -885,7 +964,7 @@ invariant "free entry holds no line"
   forall i: index_t do tracker[i].allocated | isundefined(line[i]) endforall;
 
 invariant "d2h credits cover every beat in flight"
-  credits_used() <= CREDITS;
+  credit_count + beats_in_flight() = CREDITS;
 
 invariant "completion places never promised twice"
   completion_claims() + (h2d_ready ? 2 : 0) <= COMPLETION_QUEUE;
@@ -895,3 +974,13 @@ invariant "pull table places never promised twice"
 
 liveness "every request completes"
   forall i: index_t do engine[i].state = ENGINE_IDLE endforall;
+
+-- rumur fails a run in which a cover is never hit, so these apply only where the queue can fill
+cover "ready pull waits for a credit"
+  !QUEUE_FILLS | (!credit_ok & exists k: pull_slot_t do k < pull_count & pulls[k].ready endexists);
+
+cover "output queue full"
+  !QUEUE_FILLS | beat_count = OUTPUT_QUEUE;
+
+cover "bank mux holds a beat"
+  !QUEUE_FILLS | data_held;
