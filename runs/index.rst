@@ -159,3 +159,13 @@ Every figure that rests on the SRAMs' typical-only Liberty is an estimate.
      - n/a
      - n/a
      - n/a
+   * - `model-01 <model-01.rst>`_
+     - e50124e
+     - protocol and pipeline models, with the RTL's D2H queue and hold
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
