@@ -7,7 +7,7 @@ R1 to R10 were found by reading the first plan and R11 to R16 by reading the rev
 R17 to R19 are counterexamples of the protocol models, whose runs are listed in the protocol models document of this repository.
 Each finding is shown with its failing case, and each fix is now part of the specification.
 
-The Cover column names the testbench runs (workload, latency, opcodes, errors, timeouts, stalls, resets, cases, and random with seeds 1 to 3), the case files in tests/cases that the cases run plays, the model runs, and the run records of synthesis and layout.
+The Cover column names the testbench runs (workload, latency, opcodes, errors, timeouts, stalls, resets, cases, and random with seeds 1 to 3), the case files in tests/cases that the cases run plays, the model runs, the run records of synthesis and layout, and the faults in tests/faults that sign-off plants in a copy of the design.
 
 .. list-table::
    :header-rows: 1
@@ -22,22 +22,22 @@ The Cover column names the testbench runs (workload, latency, opcodes, errors, t
      - Pulls stream from bank 0 while writes use bank 1, and ``d2h_ready`` falls for one cycle. The output register and its skid entry fill, the next beat waits in the read register, and the beat after it leaves the SRAM with nowhere to land and is lost.
      - high
      - Credits for the whole loop from issue to the registered ``d2h_ready``, a place for every credited beat, and pulls issued only against a free credit.
-     - Runs stalls and workload (line rate 1.0), d2h_stall_same_bank.case
+     - Runs stalls and workload (line rate 1.0), d2h_stall_same_bank.case, fault r1_pull_without_credit
    * - R2
      - The write for index 7 waits on ``wr_ready`` while GO_WritePull for CQID 7 reaches the free entry. The response is dropped as unexpected, no second WritePull comes, and entry 7 never completes.
      - high
      - Free entries record early responses and snoop reports, and allocation merges them. Pulls wait in a pull table with a ready bit set by allocation. A pull that times out without its line is removed.
-     - Message model, runs opcodes and random, response_before_line.case, backlog_after_core_reset.case
+     - Message model, runs opcodes and random, response_before_line.case, backlog_after_core_reset.case, fault r2_early_response_dropped
    * - R3
      - The host answers GO_WritePull_Drop with UQID 7 and reuses UQID 7. The block sends a bogus beat on UQID 7, which the host takes as another line's data or as a protocol error.
      - high
      - GO_WritePull_Drop sets go and dropped, pushes no pull, reads no SRAM and sends no beat.
-     - Message model (fault_drop_beat), run opcodes, drop_sends_no_beat.case
+     - Message model (fault_drop_beat), run opcodes, drop_sends_no_beat.case, fault r3_drop_sends_beat
    * - R4
      - Fast_GO_WritePull and GO_ERR_WritePull were unknown opcodes. A request answered with Fast_GO_WritePull and ExtCmp never sends its data or completes, and GO_ERR_WritePull fails the same way.
      - high
      - Both decode as combined GO and WritePull. Fast_GO_WritePull sets ext_need and GO_ERR_WritePull gives an ERROR completion.
-     - Runs opcodes and latency, fast_go_and_go_err.case
+     - Runs opcodes and latency, fast_go_and_go_err.case, fault r4_fast_go_and_go_err_unknown
    * - R5
      - At full rate one cycle allocates line A, stores line B, takes GO for C and WritePull for D and sends the beat of E, which is five tracker writes against four ports.
      - medium
@@ -47,7 +47,7 @@ The Cover column names the testbench runs (workload, latency, opcodes, errors, t
      - Entry 5 has its beat sent and waits for GO and ExtCmp, which arrive together on the two lanes. Both lane reductions see it complete and index 5 is returned twice. GO arriving as the beat leaves does the same.
      - medium
      - One completion per entry, taken by the first of pull, lane 0 and lane 1, with the others masked.
-     - Pipeline model, the reference model's check in every run that a completion finds an open request, one_completion_same_cycle.case, fast_go_and_go_err.case
+     - Pipeline model, the reference model's check in every run that a completion finds an open request, one_completion_same_cycle.case, fast_go_and_go_err.case, fault r6_two_lanes_complete_one_entry
    * - R7
      - The core performs a register write and raises its acknowledge, and ``rst_n`` falls before ``reg_clk`` samples it. The access is repeated after the reset, so a write-one-to-clear loses log entries, or an acknowledge is taken for an access not yet done.
      - medium
@@ -57,7 +57,7 @@ The Cover column names the testbench runs (workload, latency, opcodes, errors, t
      - About 65 mW gives about 10 mA a bump. With M9 straps only under the bump columns and one feed point a bump, the static drop estimate is 2.7 to 3% against the 2.4% judged at the workload's power.
      - high
      - Full M8 and M9 meshes at their widest straps with both nets under every pad, feed points on every strap of the bump's net under the pad, wide M5 and M6 over the macros, and a drop budget per bump and per layer.
-     - Run ir-01 (estimate on the trial placement, 1.79% on VDD at 1.25 times its load), run final-03 (sign-off's check on the routed design fed at the bumps, 1.00% at the workload) and run ir-02 (the routed grid at 1.25 times the workload, 1.43% on VDD).
+     - Run ir-01 (estimate on the trial placement, 1.79% on VDD at 1.25 times its load), run final-03 (sign-off's check on the routed design fed at the bumps, 1.00% at the workload), run ir-02 (the routed grid at 1.25 times the workload, 1.43% on VDD), run ir-03 (1.48% on VDD at the fast corner) and fault bumps_west_half (sign-off's ir check fails when the east half's bumps are missing).
    * - R9
      - SRAM input hold buffers, scan shift hold buffers and the clock tree turn a netlist of 50,000 cells into 57,000 to 60,000 placed cells.
      - medium
@@ -67,32 +67,32 @@ The Cover column names the testbench runs (workload, latency, opcodes, errors, t
      - The farthest SRAM pins lie about 415 um apart, so the pull scheduler is about 250 um of routing from one of them, not 160 um.
      - low
      - Cross-block control budgeted at 250 um, registered copies of the bank-mux select and read enables, and the spare cycle used for a registered SRAM address.
-     - Run place-01 (placed timing of the issue path to the farthest SRAM), testbench run latency (7 cycles)
+     - Run place-01 (placed timing of the issue path to the farthest SRAM), testbench run latency (7 cycles), fault pull_latency_eight_cycles
    * - R11
      - ``d2h_ready`` and ``cmp_ready`` go straight into a flop, so a queue that advances on the registered ready shows a taken beat or completion again in the next cycle, and the link layer takes it twice.
      - high
      - The output flops hold the head and the next item, and the port shows the next item when a select flop says the last one was taken.
-     - Run stalls, registered_ready_output.case
+     - Run stalls, registered_ready_output.case, fault r11_beat_shown_twice
    * - R12
      - A snoop report for the request on index 9 is late, the request completes and index 9 is reused. The report lands on the new request, whose clean line is sent bogus and lost.
      - high
      - ``wr_gen`` and ``snp_gen`` tell the finished request from the next one. A report of the wrong generation, or one that reaches an entry whose beat was sent, is ignored.
-     - Message model (fault_no_generation), runs latency and random, late_snoop_after_reuse.case, response_before_line.case
+     - Message model (fault_no_generation), runs latency and random, late_snoop_after_reuse.case, response_before_line.case, fault r12_late_snoop_on_reused_index
    * - R13
      - GO_WritePull_Drop for index 4 arrives before its line. The entry records go and dropped, but no port completes an entry at allocation, so index 4 never completes.
      - high
      - The allocate port completes such an entry. The completion queue takes four pushes in the order pull, lane 0, lane 1, allocate.
-     - Run opcodes, drop_before_line.case
+     - Run opcodes, drop_before_line.case, fault r13_drop_before_line_never_completes
    * - R14
      - With ``cmp_ready`` low the completion queue reaches the ``h2d_ready`` threshold, but responses already buffered, pulls already issued and writes already arbitrated still push up to four completions a cycle past its last place, and one is lost.
      - high
      - Pull issue and write grant stop at a lower completion queue occupancy than ``h2d_ready``, and the ``h2d_ready`` threshold covers every completion that can still arrive after the check.
-     - Run stalls (completion queue full), pipeline model (pipeline_pair), completion_queue_full.case
+     - Run stalls (completion queue full), pipeline model (pipeline_pair), completion_queue_full.case, fault r14_completion_reservation_raised
    * - R15
      - A core reset leaves requests outstanding at the host. A WritePull for old CQID 12 lands on the free entry as an early pull, the index is reused, and the new line goes out on the old UQID while the new WritePull is rejected as a repeat.
      - high
      - CTRL.ENABLE starts at 0 after a core reset. While draining, pull responses are answered with a bogus, poisoned beat of zeros and other responses discarded, without changing the tracker.
-     - Run resets, stale_pull_after_reset.case, backlog_after_core_reset.case
+     - Run resets, stale_pull_after_reset.case, backlog_after_core_reset.case, fault r15_stale_pull_not_drained
    * - R16
      - A stray WritePull for free index 20 times out and its pull is removed, but the entry keeps pulled. When index 20 is used, its real WritePull is rejected as a repeat and the request never completes.
      - medium
@@ -102,7 +102,7 @@ The Cover column names the testbench runs (workload, latency, opcodes, errors, t
      - With the registered SRAM address a beat issued in cycle I is shown in I + 4 and its credit returns in I + 5. Four credits then carry four lines in five cycles, below the required line rate.
      - high
      - Five credits. The D2H output queue keeps four entries, and with ``d2h_ready`` low the fifth credited beat waits in the SRAM read register while the bank-mux stage holds.
-     - Pipeline model (pipeline_single, fault_credits), run workload (line rate 1.0), run stalls, model_credit_rate.case, d2h_stall_same_bank.case
+     - Pipeline model (pipeline_single, pipeline_hold, fault_credits, fault_no_hold, fault_six_credits; run model-01), run workload (line rate 1.0), run stalls (which holds a beat at the bank mux), model_credit_rate.case, fault r17_four_credits
    * - R18
      - A snoop report accepted in cycle I − 1 sets snooped in the cycle in which the pull port sends the clean beat. GO arrives later and the entry completes with BOGUS status, though no bogus beat was sent.
      - medium

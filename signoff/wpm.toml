@@ -1,4 +1,4 @@
-include = ["signoff/wpm.limits.toml", "signoff/wpm.bumps.toml"]
+include = ["signoff/wpm.limits.toml", "signoff/wpm.bumps.toml", "signoff/wpm.faults.toml"]
 design = "design.json"
 # the clock check of a whole run took 37 to 41 minutes here, near its 60-minute time-out
 patience = 3
