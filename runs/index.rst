@@ -169,3 +169,13 @@ Every figure that rests on the SRAMs' typical-only Liberty is an estimate.
      - n/a
      - n/a
      - n/a
+   * - `faults-01 <faults-01.rst>`_
+     - 775fd25
+     - the project's fifteen faults, tried by partial sign-offs (all caught)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
