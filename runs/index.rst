@@ -179,3 +179,13 @@ Every figure that rests on the SRAMs' typical-only Liberty is an estimate.
      - n/a
      - n/a
      - n/a
+   * - `final-04 <final-04.rst>`_
+     - 775fd25
+     - GDS and views rebuilt from a clean clone beside the locked limits, whole sign-off (PASS, lock, rebuilt and faults included)
+     - +154.7 (func SS, extracted)
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 67,424
+     - 10,108
