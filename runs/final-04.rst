@@ -76,3 +76,7 @@ which signoff/pending lists.
 
 The DRC deck ran on 98 of the 490 windows of its default draw, as in every whole run; run
 drc-01 counts the windows that eight draws covered.
+
+This run's build folder was lost while the release run on it was still running, so that
+run has no result. Run final-05 rebuilt the same commit in the same way, and the release
+run (run release-1.1) used that build.

@@ -189,3 +189,13 @@ Every figure that rests on the SRAMs' typical-only Liberty is an estimate.
      - 0
      - 67,424
      - 10,108
+   * - `final-05 <final-05.rst>`_
+     - 775fd25
+     - final-04 again from a clean clone beside the locked limits, for the release run (PASS, lock, rebuilt and faults included)
+     - +154.7 (func SS, extracted)
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 67,424
+     - 10,108
