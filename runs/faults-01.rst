@@ -12,8 +12,9 @@ eight-cycle pull latency and three kinds of layout damage.
 Two partial sign-offs tried them before they were listed: ``--only faults`` with the twelve
 RTL faults (PASS, 12 of 12, 1,652 s at four faults side by side), and with the three layout
 faults, their release flag left off (PASS, 3 of 3, 2,396 s). Both ran on working trees of
-this release's work with the build of release 1.0, and the whole runs final-04 and
-release-1.1 ran them again. A first run of the RTL faults caught 11 of 12:
+this release's work with the build of release 1.0. The whole runs final-04 and final-05
+ran again the thirteen that are planted in every whole sign-off, and the release run
+release-1.1 ran all fifteen. A first run of the RTL faults caught 11 of 12:
 the first latency patch added a fifth D2H queue entry, and with it three clock gates, so the
 testbench's gate count failed every run before the latency could be judged. The patch now
 keeps four entries and adds a register after the bank mux, with a sixth credit so that the

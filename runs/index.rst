@@ -199,3 +199,13 @@ Every figure that rests on the SRAMs' typical-only Liberty is an estimate.
      - 0
      - 67,424
      - 10,108
+   * - `release-1.1 <release-1.1.rst>`_
+     - 775fd25
+     - whole sign-off with the release bars on the final-05 build (PASS, lock, rebuilt, all 15 faults and record included)
+     - +154.7 (func SS, extracted)
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 67,424
+     - 10,108
