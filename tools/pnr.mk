@@ -5,7 +5,6 @@ PNR_CONFIG  ?= flow/config.mk
 PNR_EXE     ?= $(shell command -v laypnr)
 PNR_VIEWER  ?= $(shell command -v openroad)
 PNR_THREADS ?= 8
-FLOW_HOME   ?= /opt/orfs/flow
 
 PNR_RESULTS = $(PNR_DIR)/orfs/results/asap7/wpm/base
 PNR_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

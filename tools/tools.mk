@@ -1,5 +1,17 @@
 # The project's tool commands live in these includes. The root Makefile
 # names only the generic targets below.
+
+# every step from synthesis on reads the kit from the flow's installation
+KIT_FREE_GOALS := help bench mutants model
+ifneq ($(filter-out $(KIT_FREE_GOALS),$(or $(MAKECMDGOALS),help)),)
+ifeq ($(strip $(FLOW_HOME)),)
+$(error FLOW_HOME is not set: export it as the flow's installation folder, which holds platforms/asap7)
+endif
+ifeq ($(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM),)
+$(error FLOW_HOME is $(FLOW_HOME), which holds no platforms/asap7/lib/NLDM)
+endif
+endif
+
 include tools/synth.mk
 include tools/pnr.mk
 include tools/netlist.mk
