@@ -5,13 +5,14 @@ BUILD := build
 
 include tools/tools.mk
 
-.PHONY: help model bench mutants early ci signoff
+.PHONY: help model bench mutants early ci signoff cell-functions
 
 help:
 	@echo "make bench            testbench runs and coverage as sign-off makes them"
 	@echo "make mutants          mutant runs of the testbench"
 	@echo "make model            protocol and pipeline models (outside CI)"
 	@echo "make synth            synthesis and cell count"
+	@echo "make cell-functions   synthesized cells by function in the tracker and the line data path"
 	@echo "make equivalence      synthesized netlist against the RTL"
 	@echo "make floorplan place  floorplan, power grid and placement"
 	@echo "make check-floorplan  placed design against the floorplan and scan targets"
@@ -35,6 +36,9 @@ early: place
 
 ci:
 	bash .ci/checks
+
+cell-functions: synth
+	python3 flow/cell_functions.py $(BUILD)/syn/wpm_top.v $(BUILD)/syn/lib
 
 # Rebuilds every result from the sources, runs the whole sign-off and then the
 # project's own checks of what sign-off does not measure. SIGNOFF_ARGS passes

@@ -209,3 +209,13 @@ Every figure that rests on the SRAMs' typical-only Liberty is an estimate.
      - 0
      - 67,424
      - 10,108
+   * - `cells-02 <cells-02.rst>`_
+     - 775fd25
+     - synthesized cells of release 1.1 by function (tracker, line data path)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 59,427 (synthesis)
+     - n/a
