@@ -19,8 +19,8 @@ Every ready output and every other control output is driven straight from a flop
 The write request and snoop report inputs land in two-entry skid buffers.
 The H2D inputs go into a single register stage that is loaded every cycle without an enable, and a header in it counts only if a registered copy of ``h2d_ready`` was high with it.
 This stage needs no second entry, because decode takes both lanes every cycle and never stalls.
-``d2h_ready`` and ``cmp_ready`` go straight into a flop.
-The payloads of ``d2h_*`` and ``cmp_*`` come from flops through one 2:1 mux whose select is a flop.
+``d2h_ready`` and ``cmp_ready`` reach flops alone, through at most two gates.
+The payloads of ``d2h_*`` come from flops through a 4:1 AND-OR mux whose one-hot select is a flop, and those of ``cmp_*`` through one 2:1 mux whose select is a flop.
 No port accepts a transfer while the logic behind it is in reset.
 
 Timing budgets

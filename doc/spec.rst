@@ -24,13 +24,13 @@ Structure
    * - ``wpm_top``
      - Top level, flat, with the parameter ``ENTRIES``, which is 384. The specification accepts 384 to 512, and 384 is the accepted size nearest the planned placed count (run synth-01). The index ports stay 9 bits wide.
    * - ``wpm_write_port``
-     - Takes one line a cycle into a two-entry skid buffer, writes it into its bank and allocates the entry in the cycle of the SRAM write.
+     - Takes one line a cycle into a two-entry skid buffer, from whose slot the line is written into its bank, and allocates the entry in the cycle of the SRAM write.
    * - ``wpm_rsp_decode``
      - Takes two H2D headers a cycle, checks them and registers the decoded responses, with the CQID in replicated flops that each drive at most 64 entries.
    * - ``wpm_tracker``
      - Holds ``ENTRIES`` entries of state in flops, written by four ports each cycle (allocate, lane 0, lane 1, pull), with a snooped bit per entry and a two-bit age.
    * - ``wpm_line_buffer``
-     - Two banks, each of four ``wpm_sram_256x128`` for data and one ``wpm_sram_256x64`` for byte enables, with the read data registered beside the macro and the bank mux in the following cycle.
+     - Two banks, each of four ``wpm_sram_256x128`` for data and one ``wpm_sram_256x64`` for byte enables, with the bank mux ahead of one read register for each slice beside the macros.
    * - ``wpm_pull_sched``
      - The pull table, bank arbitration, SRAM read issue against D2H credits, bogus and poison, and the D2H output queue.
    * - ``wpm_completion``
@@ -41,6 +41,7 @@ Structure
      - Wrappers, the only modules that name kit cells or macros.
 
 Events leave the tracker through an AND-OR reduction over the entries for each port, not through a read mux.
+Each lane reads out a three-bit code (a repeat, ready, or completed with its status in the upper two bits), the pull port its snooped, poison, completed and error bits, and the allocate port its completed bit and status, so the ports and the sweep use 15 reductions.
 Every entry computes its next state from all four ports at once, so an entry that is named by both registered responses of one cycle resolves in that cycle.
 
 Tracker entry
@@ -141,6 +142,8 @@ Allocation
 A write request is accepted into the write skid buffer, arbitrates for its bank (bank = ``wr_index[0]``) in the next cycle and is written at row ``wr_index[8:1]`` in the cycle after.
 In that cycle the allocate port sets allocated, loads gen from ``wr_gen`` and poison from ``wr_poison``, and keeps every early bit.
 The allocation proceeds even when ``wr_gen`` equals the entry's gen, which is an error of the write-back engine with an outcome that is not specified and not tested.
+The SRAM takes the line straight from its skid buffer slot, selected by a registered copy of the slot pointer of the grant cycle.
+A slot granted in cycle G can take a new line at the earliest at the edge that ends G + 1, which is the edge at which the SRAM takes the old one, so no write data register is needed.
 A write whose ``wr_index`` is at or above ``ENTRIES`` is accepted and leaves the skid buffer without a bank grant.
 Nothing is stored or allocated, and the write is logged and counted as an index range error.
 
@@ -176,14 +179,18 @@ The credit is held from the issue cycle I until the cycle after the beat transfe
 Without backpressure the beat is shown in cycle I + 4 and transfers there, so the credit returns in I + 5 and the loop is 5 cycles.
 The scheduler therefore has five credits, so a stream of one line a cycle runs without a bubble.
 
-The D2H output queue has four entries.
-While ``d2h_ready`` is held low the fifth credited beat waits in the SRAM read register, because the bank-mux stage holds its select and the beat's fields until the queue has a free entry.
-A stall of ``d2h_ready`` for any number of cycles therefore loses and repeats no beat, since no beat is issued without a credit.
+The D2H output queue has four entries, which are loaded in turn at a one-hot write pointer and never shift.
+While ``d2h_ready`` is held low the fifth credited beat waits in the SRAM read register, because the read register and the beat's fields are held until the queue has a free entry.
+The five credits match the places that a beat can wait in: four queue entries and the read register.
+A beat reaches the read register only after the one ahead of it has left it, and it is issued only against a credit, so no sixth beat is ever in flight.
+A stall of ``d2h_ready`` for any number of cycles therefore loses and repeats no beat.
+When ``d2h_ready`` rises again, each transfer frees its entry at the end of its cycle, the held beat enters the queue in the next cycle, and the credit that the first transfer returns issues a pull whose beat arrives behind the held one.
 
-The first two queue entries hold the head beat and the next beat, and the ports show a 2:1 mux of the two.
-The mux selects the next beat when the beat shown in the previous cycle was taken (``d2h_valid`` and ``d2h_ready`` registered) and the head beat otherwise, so the queue itself advances one cycle late.
-The select is held in 20 registered copies to keep its fanout short: one for every 32 bits of ``d2h_data`` and ``d2h_byte_en``, one for ``d2h_uqid``, ``d2h_bogus`` and ``d2h_poison``, and one for ``d2h_valid``.
-The completion output stage is built the same way with a single select flop.
+The ports show the entry at a one-hot read pointer through a 4:1 AND-OR mux.
+The pointer advances at the end of each cycle in which a beat transfers, so ``d2h_ready`` reaches flops alone (the pointer, the queue's valid bits, the credit count and the issue enable) and never the data.
+The pointer is held in 20 registered copies to keep its fanout short: one for every 32 bits of ``d2h_data`` and ``d2h_byte_en``, one for ``d2h_uqid``, ``d2h_bogus`` and ``d2h_poison``, and one for ``d2h_valid``.
+
+The completion output stage shows a 2:1 mux of its head and next entries, whose select is a single flop that holds whether the completion shown in the previous cycle was taken.
 
 Beats leave in issue order.
 A beat carries the stored line and byte enables with ``d2h_uqid`` from the pull, ``d2h_poison`` from the entry, and ``d2h_bogus`` set when the beat is bogus (see Snoop reports).
@@ -373,15 +380,15 @@ With the line stored and no contention, counting the cycle H in which the WriteP
    * - H + 4
      - SRAM access from the registered address. The pull port sets sent and reads snooped and poison.
    * - H + 5
-     - SRAM data registered beside the macro.
+     - SRAM data pass the bank mux into the slice's read register beside the macros.
    * - H + 6
-     - Bank mux, and the D2H output queue is loaded at the end of the cycle.
+     - The D2H output queue entry at the write pointer is loaded at the end of the cycle.
    * - H + 7
      - ``d2h_valid`` high with the line.
 
 The latency from WritePull acceptance to ``d2h_valid`` is 7 cycles, which is the specification's limit.
 The spare cycle of the first plan is used for the register ahead of the SRAM address, because that path runs up to about 250 um from the pull scheduler to the farthest SRAM.
-The bank-mux select and the read-register enables follow the issue by fixed delays and travel as registered copies on each side of the control region, at no cost in cycles.
+The bank-mux selects and the read-register enable follow the issue by fixed delays and are registered in each slice, at no cost in cycles.
 Bank conflicts, a missing credit or a full completion queue add cycles.
 
 A write accepted in cycle W arbitrates in W + 1 and is written and allocated in W + 2.
@@ -464,7 +471,7 @@ The aim follows from the macro's figures.
 Its inputs need 50 ps of hold and 50 ps of setup, and its read data leave 218 ps after the clock edge (typical view, derated by 10%).
 At the tree stage the SRAM inputs had 508 ps of setup slack, the read path into the read registers 650 ps, and the hold of the read data 159 ps at SS, so an SRAM can be clocked ahead of its registers at no cost.
 Clocking it 60 ps ahead of the earliest register that launches into it covers most of its input hold without buffers, and keeping it no more than 110 ps ahead of its latest read register leaves the read registers about 40 ps of hold at SS.
-The write data registers of a slice sit behind their slice's clock gate, which the builder clocks earlier than the median register, so the aim is taken per SRAM from its own registers and not from the median.
+The write slots of a slice sit behind their slice's clock gates, which the builder clocks apart from the median register, so the aim is taken per SRAM from its own registers and not from the median.
 The SRAM branches are long wires, and sign-off reads the hold of the SRAM inputs about 6 ps below the layout's own extraction, so the layout's constraints give the SRAM clock pins 6 ps more hold uncertainty in the flow mode alone.
 
 Scan and clock gating
@@ -479,9 +486,10 @@ A hop within a leaf then sees no skew, and only hops between leaves need hold de
 SDFH has only a QN output, so a chain inverts at every flop, and ``scan_out`` shows ``scan_in`` delayed by the chain's length and inverted when that length is odd.
 
 Clock gates are ICG cells behind ``wpm_clock_gate``, with the test enable tied to ``scan_en`` so that every gated clock runs in shift.
-They gate the SRAM read registers and write data of each slice, each group of tracker entries, each D2H output queue entry and each write buffer slot.
-A queue entry and a write slot span the whole strip, so each has three gates on one enable, one for each region of the floorplan: data 0 and 1 (west), data 2 and 3 with the byte enables (east), and the entry's own fields (control region).
-That gives 39 gates, none of whose registers lie in more than one region.
+They gate the read register of each slice, each group of tracker entries, each write buffer slot and each D2H output queue entry.
+A write slot's data are written into the SRAMs from the slot, so they lie in the slices' channels, and each slot has one gate for each slice and one for its own fields in the control region.
+A queue entry spans the whole strip and has four gates on one enable: data 0 and 1 (west), data 2 and 3 (east), the byte enables (east end) and the entry's own fields (control region).
+That gives 39 gates (6 tracker groups, 5 read registers, 12 for the write slots and 16 for the queue), none of whose registers lie in more than one region.
 
 Floorplan
 =========
@@ -490,6 +498,8 @@ The outline is a 5:1 rectangle whose area is the synthesized cell area with scan
 It was fixed at RTL freeze from the netlist of run final-01, and later netlists keep it.
 The RTL is frozen as of commit 8ab069d. A later change to it needs its reason from a report, a review finding or a failing test.
 Commit 4821605 split the clock gates of the D2H queue entries and the write slots by region, which changes no register and no function, for the reason recorded in run clock-01.
+Release 1.2 changed the line data path for the cell count recorded in runs cells-02 and cells-03: the SRAM is written from the skid buffer slot, the bank mux stands ahead of one read register for each slice, and the D2H queue is loaded in turn instead of shifted.
+These take 1,083 registers and about 1,770 other cells out of synthesis (run cells-03) and change no port's behaviour.
 
 .. list-table::
    :header-rows: 1
@@ -517,7 +527,7 @@ Commit 4821605 split the clock gates of the D2H queue entries and the write slot
 The signal macros are fakeram_256x128 (16.72 × 84.0 um) and fakeram_256x64 (16.72 × 42.0 um), with pins on one long edge in M4 and obstructions on M1 to M4.
 They stand upright, flush with the south core edge and on the M4 track grid, and form five slices (data 0 to 3 and byte enables).
 In each slice the bank 0 macro is mirrored (MY, pins east) and the bank 1 macro is not (R0, pins west), so both face the channel between them.
-The channel holds that slice's write data fanout, the read registers, the bank mux, the D2H output flops and the hold buffers of the SRAM inputs.
+The channel holds that slice's write slots, the bank mux and read register, the D2H output flops and the hold buffers of the SRAM inputs.
 Slices abut back to back.
 
 .. list-table::

@@ -4,7 +4,6 @@ module wpm_line_buffer (
   input  wire         scan_en,
 
   input  wire         write_grant,
-  input  wire [4:0]   slice_want,
   input  wire [4:0]   slice_bank,
   input  wire [39:0]  slice_row,
   input  wire [511:0] write_data,
@@ -14,7 +13,7 @@ module wpm_line_buffer (
   input  wire         read_bank,
   input  wire [7:0]   read_row,
 
-  input  wire         beat_hold,
+  input  wire         beat_issued,
   output wire [511:0] beat_data,
   output wire [63:0]  beat_byte_en
 );
@@ -48,29 +47,24 @@ module wpm_line_buffer (
       reg  [1:0]       ce;
       reg  [1:0]       we;
       reg  [1:0]       read_active;
-      reg  [1:0]       mux_select;
-      reg  [WIDTH-1:0] wdata;
-      reg  [WIDTH-1:0] rdata0;
-      reg  [WIDTH-1:0] rdata1;
+      reg              beat_read;
+      reg  [WIDTH-1:0] rdata;
       wire [WIDTH-1:0] macro_rdata0;
       wire [WIDTH-1:0] macro_rdata1;
-      wire             wdata_clk;
-      wire             rdata0_clk;
-      wire             rdata1_clk;
+      wire [WIDTH-1:0] wdata = slice_wdata[128*s +: WIDTH];
+      wire             rdata_clk;
 
       always @(posedge clk) begin
         if (reset) begin
           ce          <= 2'b00;
           we          <= 2'b00;
           read_active <= 2'b00;
-          mux_select  <= 2'b00;
+          beat_read   <= 1'b0;
         end else begin
           ce          <= bank_write | bank_read;
           we          <= bank_write;
           read_active <= ce & ~we;
-          if (~beat_hold) begin
-            mux_select <= read_active;
-          end
+          beat_read   <= beat_issued;
         end
       end
 
@@ -79,39 +73,16 @@ module wpm_line_buffer (
         addr1 <= bank_write[1] ? write_row : read_row;
       end
 
-      // loads the head line while it waits, so the late grant stays off the gate
-      wpm_clock_gate u_wdata_gate (
+      // read register beside the macros, loaded for every beat, and zero for a beat that read no line
+      wpm_clock_gate u_rdata_gate (
         .clk     (clk),
-        .enable  (slice_want[s]),
+        .enable  (beat_read),
         .scan_en (scan_en),
-        .gclk    (wdata_clk)
+        .gclk    (rdata_clk)
       );
 
-      always @(posedge wdata_clk) begin
-        wdata <= slice_wdata[128*s +: WIDTH];
-      end
-
-      // read registers beside the macros
-      wpm_clock_gate u_rdata0_gate (
-        .clk     (clk),
-        .enable  (read_active[0]),
-        .scan_en (scan_en),
-        .gclk    (rdata0_clk)
-      );
-
-      wpm_clock_gate u_rdata1_gate (
-        .clk     (clk),
-        .enable  (read_active[1]),
-        .scan_en (scan_en),
-        .gclk    (rdata1_clk)
-      );
-
-      always @(posedge rdata0_clk) begin
-        rdata0 <= macro_rdata0;
-      end
-
-      always @(posedge rdata1_clk) begin
-        rdata1 <= macro_rdata1;
+      always @(posedge rdata_clk) begin
+        rdata <= (macro_rdata0 & {WIDTH{read_active[0]}}) | (macro_rdata1 & {WIDTH{read_active[1]}});
       end
 
       if (s == 4) begin : byte_enable_bank
@@ -133,7 +104,7 @@ module wpm_line_buffer (
           .rdata (macro_rdata1)
         );
 
-        assign slice_rdata[128*s +: 64] = (rdata0 & {WIDTH{mux_select[0]}}) | (rdata1 & {WIDTH{mux_select[1]}});
+        assign slice_rdata[128*s +: 64] = rdata;
       end else begin : data_bank
         wpm_sram_256x128 u_bank0 (
           .clk   (clk),
@@ -153,8 +124,7 @@ module wpm_line_buffer (
           .rdata (macro_rdata1)
         );
 
-        // bank mux, zero when no line was read (drain beats)
-        assign slice_rdata[128*s +: 128] = (rdata0 & {WIDTH{mux_select[0]}}) | (rdata1 & {WIDTH{mux_select[1]}});
+        assign slice_rdata[128*s +: 128] = rdata;
       end
     end
   endgenerate

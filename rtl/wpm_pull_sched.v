@@ -60,7 +60,7 @@ module wpm_pull_sched #(
   output wire                  table_room,
   output wire [5:0]            table_count,
   output wire                  beat_sent,
-  output wire                  beat_hold
+  output wire                  beat_issued
 );
 
   localparam SLOTS   = 32;
@@ -380,12 +380,13 @@ module wpm_pull_sched #(
   reg         beat3_poison;
   wire [GROUPS-1:0] issue_group = {{(GROUPS-1){1'b0}}, 1'b1} << issue_index[8:6];
 
-  // the fifth credit covers the registered ready, and its beat may wait at the bank mux
+  // the fifth credit covers the registered ready, and its beat may wait in the read register
   reg  [2:0] queue_count;
-  wire [2:0] position = queue_count - {2'b00, d2h_taken};
-  wire       queue_full = position == QUEUE[2:0];
+  wire       queue_full = queue_count == QUEUE[2:0];
 
-  assign beat_hold = beat3_valid & queue_full;
+  wire beat_hold = beat3_valid & queue_full;
+
+  assign beat_issued = beat1_valid;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -417,73 +418,89 @@ module wpm_pull_sched #(
     end
   end
 
-  // d2h output queue, slot 0 is the head
-  localparam BEAT  = 512 + 64 + 12 + 2;
+  // d2h output queue, loaded in turn and read at a registered pointer
+  localparam BEAT = 512 + 64 + 12 + 2;
+  localparam COPIES = 20;
 
-  reg  [QUEUE-1:0] queue_valid;
-  // registered copies of d2h_taken for the output muxes, one for every 32 bits of data and byte enables,
-  // one for the beat's own fields and one for d2h_valid
-  reg  [19:0]      d2h_select;
+  reg  [QUEUE-1:0]        queue_valid;
+  reg  [QUEUE-1:0]        write_at;
+  // one-hot read pointer, with a copy for every 32 bits of data and byte enables, one for the beat's
+  // own fields and one for d2h_valid
+  reg  [QUEUE*COPIES-1:0] read_at;
 
-  wire [BEAT-1:0] incoming = {beat3_poison, beat3_bogus, beat3_uqid, beat_byte_en, beat_data};
+  wire [BEAT-1:0]       incoming  = {beat3_poison, beat3_bogus, beat3_uqid, beat_byte_en, beat_data};
+  wire                  load      = beat3_valid & ~queue_full;
+  wire                  transfer  = d2h_valid & d2h_ready;
+  wire [QUEUE-1:0]      read_head = read_at[QUEUE*(COPIES-1) +: QUEUE];
+  wire [BEAT*QUEUE-1:0] queue_beat;
+  wire [QUEUE*COPIES-1:0] read_next;
 
-  wire [BEAT*(QUEUE+1)-1:0] queue_beat;
-  wire [QUEUE-1:0]        load_here;
-
-  wire [QUEUE-1:0] valid_shifted = d2h_taken ? {1'b0, queue_valid[QUEUE-1:1]} : queue_valid;
-
-  assign queue_beat[BEAT*QUEUE +: BEAT] = {BEAT{1'b0}};
+  generate
+    for (j = 0; j < COPIES; j = j + 1) begin : read_copy
+      assign read_next[QUEUE*j +: QUEUE] = {read_at[QUEUE*j +: QUEUE-1], read_at[QUEUE*j + QUEUE-1]};
+    end
+  endgenerate
 
   // A queue entry spans the whole strip, so each region of the floorplan gets a gate of its own:
-  // data 0 and 1 west of the control region, data 2 and 3 and the byte enables east of it, and
-  // the beat's own fields in it.
+  // data 0 and 1 west of the control region, data 2 and 3 east of it, the byte enables at the east
+  // end, and the beat's own fields in the control region.
   generate
     for (j = 0; j < QUEUE; j = j + 1) begin : queue
-      reg  [255:0]    beat_west;
-      reg  [319:0]    beat_east;
-      reg  [13:0]     beat_fields;
-      wire            west_clk;
-      wire            east_clk;
-      wire            fields_clk;
-      wire            slot_enable = load_here[j] | (d2h_taken & valid_shifted[j]);
-      wire [BEAT-1:0] beat_next = load_here[j] ? incoming : queue_beat[BEAT*(j+1) +: BEAT];
-
-      assign load_here[j] = beat3_valid & (position == j);
+      reg  [255:0] beat_west;
+      reg  [255:0] beat_east;
+      reg  [63:0]  beat_byte_enables;
+      reg  [13:0]  beat_fields;
+      wire         west_clk;
+      wire         east_clk;
+      wire         byte_en_clk;
+      wire         fields_clk;
+      wire         entry_load = load & write_at[j];
 
       wpm_clock_gate u_west_gate (
         .clk     (clk),
-        .enable  (slot_enable),
+        .enable  (entry_load),
         .scan_en (scan_en),
         .gclk    (west_clk)
       );
 
       wpm_clock_gate u_east_gate (
         .clk     (clk),
-        .enable  (slot_enable),
+        .enable  (entry_load),
         .scan_en (scan_en),
         .gclk    (east_clk)
       );
 
+      wpm_clock_gate u_byte_en_gate (
+        .clk     (clk),
+        .enable  (entry_load),
+        .scan_en (scan_en),
+        .gclk    (byte_en_clk)
+      );
+
       wpm_clock_gate u_fields_gate (
         .clk     (clk),
-        .enable  (slot_enable),
+        .enable  (entry_load),
         .scan_en (scan_en),
         .gclk    (fields_clk)
       );
 
       always @(posedge west_clk) begin
-        beat_west <= beat_next[255:0];
+        beat_west <= incoming[255:0];
       end
 
       always @(posedge east_clk) begin
-        beat_east <= beat_next[575:256];
+        beat_east <= incoming[511:256];
+      end
+
+      always @(posedge byte_en_clk) begin
+        beat_byte_enables <= incoming[575:512];
       end
 
       always @(posedge fields_clk) begin
-        beat_fields <= beat_next[589:576];
+        beat_fields <= incoming[589:576];
       end
 
-      assign queue_beat[BEAT*j +: BEAT] = {beat_fields, beat_east, beat_west};
+      assign queue_beat[BEAT*j +: BEAT] = {beat_fields, beat_byte_enables, beat_east, beat_west};
     end
   endgenerate
 
@@ -494,40 +511,48 @@ module wpm_pull_sched #(
   always @(posedge clk) begin
     if (reset) begin
       queue_valid  <= {QUEUE{1'b0}};
+      write_at     <= {{(QUEUE-1){1'b0}}, 1'b1};
+      read_at      <= {COPIES{{(QUEUE-1){1'b0}}, 1'b1}};
       queue_count  <= 3'd0;
       d2h_taken    <= 1'b0;
-      d2h_select   <= 20'd0;
       credit_count <= CREDITS;
       issue_ok     <= 1'b0;
     end else begin
-      queue_valid  <= valid_shifted | load_here;
-      queue_count  <= position + {2'b00, beat3_valid & ~queue_full};
-      d2h_taken    <= d2h_valid & d2h_ready;
-      d2h_select   <= {20{d2h_valid & d2h_ready}};
+      queue_valid  <= (queue_valid & ~(read_head & {QUEUE{transfer}})) | (write_at & {QUEUE{load}});
+      if (load) begin
+        write_at <= {write_at[QUEUE-2:0], write_at[QUEUE-1]};
+      end
+      if (transfer) begin
+        read_at <= read_next;
+      end
+      queue_count  <= queue_count + {2'b00, load} - {2'b00, transfer};
+      d2h_taken    <= transfer;
       credit_count <= credit_next;
-      issue_ok     <= ((credit_next != 3'd0) | (d2h_valid & d2h_ready)) & completion_room_next;
+      issue_ok     <= ((credit_next != 3'd0) | transfer) & completion_room_next;
     end
   end
 
-  // output stage: registered ready selects the next beat until the queue has advanced
-  wire [BEAT-1:0] head_beat = queue_beat[0 +: BEAT];
-  wire [BEAT-1:0] next_beat = queue_beat[BEAT +: BEAT];
+  // output stage: the registered pointer selects the head, so d2h_ready reaches flops alone
+  assign d2h_valid = |(queue_valid & read_head);
 
-  assign d2h_valid = d2h_select[19] ? queue_valid[1] : queue_valid[0];
+  reg [BEAT-1:0] head_beat;
+  integer        w;
 
-  generate
-    for (j = 0; j < 18; j = j + 1) begin : word
-      if (j < 16) begin : data
-        assign d2h_data[32*j +: 32] = d2h_select[j] ? next_beat[32*j +: 32] : head_beat[32*j +: 32];
-      end else begin : byte_enable
-        assign d2h_byte_en[32*(j-16) +: 32] = d2h_select[j] ? next_beat[32*j +: 32] : head_beat[32*j +: 32];
+  always @(*) begin
+    head_beat = {BEAT{1'b0}};
+    for (k = 0; k < QUEUE; k = k + 1) begin
+      for (w = 0; w < 18; w = w + 1) begin
+        head_beat[32*w +: 32] = head_beat[32*w +: 32] | (queue_beat[BEAT*k + 32*w +: 32] & {32{read_at[QUEUE*w + k]}});
       end
+      head_beat[589:576] = head_beat[589:576] | (queue_beat[BEAT*k + 576 +: 14] & {14{read_at[QUEUE*18 + k]}});
     end
-  endgenerate
+  end
 
-  assign d2h_uqid   = d2h_select[18] ? next_beat[576 +: 12] : head_beat[576 +: 12];
-  assign d2h_bogus  = d2h_select[18] ? next_beat[588] : head_beat[588];
-  assign d2h_poison = d2h_select[18] ? next_beat[589] : head_beat[589];
+  assign d2h_data    = head_beat[511:0];
+  assign d2h_byte_en = head_beat[575:512];
+  assign d2h_uqid    = head_beat[587:576];
+  assign d2h_bogus   = head_beat[588];
+  assign d2h_poison  = head_beat[589];
 
   assign beat_sent = d2h_taken;
 

@@ -85,7 +85,6 @@ module wpm_top #(
 
   wire                write_want;
   wire                write_bank;
-  wire [4:0]          slice_want;
   wire [4:0]          slice_bank;
   wire [39:0]         slice_row;
   wire [511:0]        write_data;
@@ -163,7 +162,7 @@ module wpm_top #(
   wire [5:0]          table_count;
   wire [5:0]          completion_count;
   wire                beat_sent;
-  wire                beat_hold;
+  wire                beat_issued;
   wire                cmp_sent;
 
   wpm_regs u_regs (
@@ -220,7 +219,6 @@ module wpm_top #(
     .write_want    (write_want),
     .write_bank    (write_bank),
     .write_grant   (write_grant),
-    .slice_want    (slice_want),
     .slice_bank    (slice_bank),
     .slice_row     (slice_row),
     .write_data    (write_data),
@@ -373,7 +371,7 @@ module wpm_top #(
     .table_room           (table_room),
     .table_count          (table_count),
     .beat_sent            (beat_sent),
-    .beat_hold            (beat_hold)
+    .beat_issued          (beat_issued)
   );
 
   wpm_line_buffer u_lines (
@@ -381,7 +379,6 @@ module wpm_top #(
     .reset         (core_reset),
     .scan_en       (scan_en),
     .write_grant   (write_grant),
-    .slice_want    (slice_want),
     .slice_bank    (slice_bank),
     .slice_row     (slice_row),
     .write_data    (write_data),
@@ -389,7 +386,7 @@ module wpm_top #(
     .read_issue    (read_issue),
     .read_bank     (read_bank),
     .read_row      (read_row),
-    .beat_hold     (beat_hold),
+    .beat_issued   (beat_issued),
     .beat_data     (beat_data),
     .beat_byte_en  (beat_byte_en)
   );

@@ -145,21 +145,18 @@ module wpm_tracker #(
   endgenerate
 
   // per entry terms for the reductions
-  wire [ENTRIES-1:0] lane0_repeat_term;
-  wire [ENTRIES-1:0] lane0_ready_term;
+  // Each lane reads out a three-bit code: repeat (100 or 110), ready (010), or completed with its
+  // status in the upper two bits (xx1). Repeat and ready are then decoded after the reduction.
+  wire [ENTRIES-1:0] lane0_code2_term;
+  wire [ENTRIES-1:0] lane0_code1_term;
   wire [ENTRIES-1:0] lane0_done_term;
-  wire [ENTRIES-1:0] lane0_status1_term;
-  wire [ENTRIES-1:0] lane0_status0_term;
-  wire [ENTRIES-1:0] lane1_repeat_term;
-  wire [ENTRIES-1:0] lane1_ready_term;
+  wire [ENTRIES-1:0] lane1_code2_term;
+  wire [ENTRIES-1:0] lane1_code1_term;
   wire [ENTRIES-1:0] lane1_done_term;
-  wire [ENTRIES-1:0] lane1_status1_term;
-  wire [ENTRIES-1:0] lane1_status0_term;
   wire [ENTRIES-1:0] pull_snooped_term;
   wire [ENTRIES-1:0] pull_poison_term;
   wire [ENTRIES-1:0] pull_done_term;
-  wire [ENTRIES-1:0] pull_status1_term;
-  wire [ENTRIES-1:0] pull_status0_term;
+  wire [ENTRIES-1:0] pull_error_term;
   wire [ENTRIES-1:0] alloc_done_term;
   wire [ENTRIES-1:0] alloc_status1_term;
   wire [ENTRIES-1:0] alloc_status0_term;
@@ -286,22 +283,17 @@ module wpm_tracker #(
         end
       end
 
-      assign lane0_repeat_term[e]  = repeat0;
-      assign lane0_ready_term[e]   = lane0_sel & allocated_b;
-      assign lane0_done_term[e]    = claim_lane0;
-      assign lane0_status1_term[e] = lane0_sel & status1;
-      assign lane0_status0_term[e] = lane0_sel & status0;
-      assign lane1_repeat_term[e]  = repeat1;
-      assign lane1_ready_term[e]   = lane1_sel & allocated_b;
-      assign lane1_done_term[e]    = claim_lane1;
-      assign lane1_status1_term[e] = lane1_sel & status1;
-      assign lane1_status0_term[e] = lane1_sel & status0;
-      assign pull_snooped_term[e]  = pull_sel & snooped;
-      assign pull_poison_term[e]   = pull_sel & poison;
-      assign pull_done_term[e]     = claim_pull;
+      assign lane0_code2_term[e]  = repeat0 | (claim_lane0 & status1);
+      assign lane0_code1_term[e]  = lane0_sel & allocated_b & (~claim_lane0 | status0);
+      assign lane0_done_term[e]   = claim_lane0;
+      assign lane1_code2_term[e]  = repeat1 | (claim_lane1 & status1);
+      assign lane1_code1_term[e]  = lane1_sel & allocated_b & (~claim_lane1 | status0);
+      assign lane1_done_term[e]   = claim_lane1;
+      assign pull_snooped_term[e] = pull_sel & snooped;
+      assign pull_poison_term[e]  = pull_sel & poison;
+      assign pull_done_term[e]    = claim_pull;
       // a pulled entry is never dropped, so its status is error, bogus or ok
-      assign pull_status1_term[e]  = pull_sel & (err_b | snooped);
-      assign pull_status0_term[e]  = pull_sel & err_b;
+      assign pull_error_term[e]   = pull_sel & err_b;
       assign alloc_done_term[e]    = claim_alloc;
       assign alloc_status1_term[e] = alloc_sel & status1;
       assign alloc_status0_term[e] = alloc_sel & status0;
@@ -310,18 +302,20 @@ module wpm_tracker #(
     end
   endgenerate
 
-  // and-or reductions, one selected entry per port, status read only with its done bit
-  assign lane0_repeat = |lane0_repeat_term;
-  assign lane0_ready  = |lane0_ready_term;
-  assign lane1_repeat = |lane1_repeat_term;
-  assign lane1_ready  = |lane1_ready_term;
-  assign pull_snooped = |pull_snooped_term;
-  assign pull_poison  = |pull_poison_term;
+  // and-or reductions in groups, one selected entry per port
+  // Completions and their status are registered in each group and joined in the next cycle. The
+  // lanes' repeat and ready, and the pull's snooped and poison bits, are joined in the same cycle.
+  wire [GROUPS-1:0] lane0_code2_group;
+  wire [GROUPS-1:0] lane0_code1_group;
+  wire [GROUPS-1:0] lane0_done_group;
+  wire [GROUPS-1:0] lane1_code2_group;
+  wire [GROUPS-1:0] lane1_code1_group;
+  wire [GROUPS-1:0] lane1_done_group;
+  wire [GROUPS-1:0] pull_snooped_group;
 
-  // completions are reduced and registered in each group, and the groups are joined in the next cycle
   reg [GROUPS-1:0] pull_found;
-  reg [GROUPS-1:0] pull_found_status1;
-  reg [GROUPS-1:0] pull_found_status0;
+  reg [GROUPS-1:0] pull_found_snooped;
+  reg [GROUPS-1:0] pull_found_error;
   reg [GROUPS-1:0] lane0_found;
   reg [GROUPS-1:0] lane0_found_status1;
   reg [GROUPS-1:0] lane0_found_status0;
@@ -337,6 +331,14 @@ module wpm_tracker #(
       localparam FIRST = 64 * gi;
       localparam SIZE  = (gi == GROUPS - 1) ? ENTRIES - FIRST : 64;
 
+      assign lane0_code2_group[gi]  = |lane0_code2_term[FIRST +: SIZE];
+      assign lane0_code1_group[gi]  = |lane0_code1_term[FIRST +: SIZE];
+      assign lane0_done_group[gi]   = |lane0_done_term[FIRST +: SIZE];
+      assign lane1_code2_group[gi]  = |lane1_code2_term[FIRST +: SIZE];
+      assign lane1_code1_group[gi]  = |lane1_code1_term[FIRST +: SIZE];
+      assign lane1_done_group[gi]   = |lane1_done_term[FIRST +: SIZE];
+      assign pull_snooped_group[gi] = |pull_snooped_term[FIRST +: SIZE];
+
       always @(posedge clk) begin
         if (reset) begin
           pull_found[gi]  <= 1'b0;
@@ -345,28 +347,36 @@ module wpm_tracker #(
           alloc_found[gi] <= 1'b0;
         end else begin
           pull_found[gi]  <= |pull_done_term[FIRST +: SIZE];
-          lane0_found[gi] <= |lane0_done_term[FIRST +: SIZE];
-          lane1_found[gi] <= |lane1_done_term[FIRST +: SIZE];
+          lane0_found[gi] <= lane0_done_group[gi];
+          lane1_found[gi] <= lane1_done_group[gi];
           alloc_found[gi] <= |alloc_done_term[FIRST +: SIZE];
         end
       end
 
       always @(posedge clk) begin
-        pull_found_status1[gi]  <= |pull_status1_term[FIRST +: SIZE];
-        pull_found_status0[gi]  <= |pull_status0_term[FIRST +: SIZE];
-        lane0_found_status1[gi] <= |lane0_status1_term[FIRST +: SIZE];
-        lane0_found_status0[gi] <= |lane0_status0_term[FIRST +: SIZE];
-        lane1_found_status1[gi] <= |lane1_status1_term[FIRST +: SIZE];
-        lane1_found_status0[gi] <= |lane1_status0_term[FIRST +: SIZE];
+        pull_found_snooped[gi]  <= pull_snooped_group[gi];
+        pull_found_error[gi]    <= |pull_error_term[FIRST +: SIZE];
+        lane0_found_status1[gi] <= lane0_code2_group[gi];
+        lane0_found_status0[gi] <= lane0_code1_group[gi];
+        lane1_found_status1[gi] <= lane1_code2_group[gi];
+        lane1_found_status0[gi] <= lane1_code1_group[gi];
         alloc_found_status1[gi] <= |alloc_status1_term[FIRST +: SIZE];
         alloc_found_status0[gi] <= |alloc_status0_term[FIRST +: SIZE];
       end
     end
   endgenerate
 
+  assign lane0_repeat = |lane0_code2_group & ~(|lane0_done_group);
+  assign lane0_ready  = |lane0_code1_group | (|lane0_done_group);
+  assign lane1_repeat = |lane1_code2_group & ~(|lane1_done_group);
+  assign lane1_ready  = |lane1_code1_group | (|lane1_done_group);
+  assign pull_snooped = |pull_snooped_group;
+  assign pull_poison  = |pull_poison_term;
+
+  // status is read only with its done bit
   assign pull_done       = |pull_found;
-  assign pull_status[1]  = |pull_found_status1;
-  assign pull_status[0]  = |pull_found_status0;
+  assign pull_status[1]  = |pull_found_error | (|pull_found_snooped);
+  assign pull_status[0]  = |pull_found_error;
   assign lane0_done      = |lane0_found;
   assign lane0_status[1] = |lane0_found_status1;
   assign lane0_status[0] = |lane0_found_status0;

@@ -19,8 +19,7 @@ module wpm_write_port #(
   output wire                  write_bank,
   input  wire                  write_grant,
 
-  // one copy of the head for each line buffer slice
-  output wire [4:0]            slice_want,
+  // one copy of the head for each line buffer slice, and the line granted in the last cycle
   output wire [4:0]            slice_bank,
   output wire [39:0]           slice_row,
   output wire [511:0]          write_data,
@@ -51,18 +50,17 @@ module wpm_write_port #(
   reg         sched_read_ptr;
   reg  [4:0]  slice_read_ptr;
 
+  // the sram takes a granted line one cycle after its grant, from the slot that was then the head
+  reg  [4:0]  slice_write_ptr;
+
   reg  [8:0]   slot0_index;
   reg          slot0_gen;
   reg          slot0_poison;
   reg          slot0_in_range;
-  reg  [511:0] slot0_data;
-  reg  [63:0]  slot0_byte_en;
   reg  [8:0]   slot1_index;
   reg          slot1_gen;
   reg          slot1_poison;
   reg          slot1_in_range;
-  reg  [511:0] slot1_data;
-  reg  [63:0]  slot1_byte_en;
 
   wire enqueue = wr_valid & wr_ready;
   wire head_valid = count != 2'd0;
@@ -78,51 +76,19 @@ module wpm_write_port #(
 
   wire [1:0] count_next = count + {1'b0, enqueue} - {1'b0, dequeue};
 
-  // The slots span the whole strip, so each region of the floorplan gets a gate of its own for
-  // each slot: data 0 and 1 west of the control region, data 2 and 3 and the byte enables east
-  // of it, and the slot's own fields in it.
+  // Each slot's data is written into the srams straight from its flops, which therefore sit in the
+  // slices' channels, so each slice gets a gate of its own for each slot, and the slot's own fields
+  // another in the control region.
   wire slot0_enable = enqueue & ~write_ptr;
   wire slot1_enable = enqueue & write_ptr;
-  wire slot0_west_clk;
-  wire slot0_east_clk;
   wire slot0_fields_clk;
-  wire slot1_west_clk;
-  wire slot1_east_clk;
   wire slot1_fields_clk;
-
-  wpm_clock_gate u_slot0_west_gate (
-    .clk     (clk),
-    .enable  (slot0_enable),
-    .scan_en (scan_en),
-    .gclk    (slot0_west_clk)
-  );
-
-  wpm_clock_gate u_slot0_east_gate (
-    .clk     (clk),
-    .enable  (slot0_enable),
-    .scan_en (scan_en),
-    .gclk    (slot0_east_clk)
-  );
 
   wpm_clock_gate u_slot0_fields_gate (
     .clk     (clk),
     .enable  (slot0_enable),
     .scan_en (scan_en),
     .gclk    (slot0_fields_clk)
-  );
-
-  wpm_clock_gate u_slot1_west_gate (
-    .clk     (clk),
-    .enable  (slot1_enable),
-    .scan_en (scan_en),
-    .gclk    (slot1_west_clk)
-  );
-
-  wpm_clock_gate u_slot1_east_gate (
-    .clk     (clk),
-    .enable  (slot1_enable),
-    .scan_en (scan_en),
-    .gclk    (slot1_east_clk)
   );
 
   wpm_clock_gate u_slot1_fields_gate (
@@ -139,15 +105,6 @@ module wpm_write_port #(
     slot0_in_range <= {1'b0, wr_index} < LIMIT;
   end
 
-  always @(posedge slot0_west_clk) begin
-    slot0_data[255:0] <= wr_data[255:0];
-  end
-
-  always @(posedge slot0_east_clk) begin
-    slot0_data[511:256] <= wr_data[511:256];
-    slot0_byte_en       <= wr_byte_en;
-  end
-
   always @(posedge slot1_fields_clk) begin
     slot1_index    <= wr_index;
     slot1_gen      <= wr_gen;
@@ -155,32 +112,67 @@ module wpm_write_port #(
     slot1_in_range <= {1'b0, wr_index} < LIMIT;
   end
 
-  always @(posedge slot1_west_clk) begin
-    slot1_data[255:0] <= wr_data[255:0];
-  end
+  wire [575:0] wr_line = {wr_byte_en, wr_data};
+  wire [575:0] slot0_line;
+  wire [575:0] slot1_line;
 
-  always @(posedge slot1_east_clk) begin
-    slot1_data[511:256] <= wr_data[511:256];
-    slot1_byte_en       <= wr_byte_en;
-  end
+  genvar s;
+
+  generate
+    for (s = 0; s < 5; s = s + 1) begin : slot_slice
+      localparam WIDTH = (s == 4) ? 64 : 128;
+
+      reg  [WIDTH-1:0] slot0_part;
+      reg  [WIDTH-1:0] slot1_part;
+      wire             slot0_clk;
+      wire             slot1_clk;
+
+      wpm_clock_gate u_slot0_gate (
+        .clk     (clk),
+        .enable  (slot0_enable),
+        .scan_en (scan_en),
+        .gclk    (slot0_clk)
+      );
+
+      wpm_clock_gate u_slot1_gate (
+        .clk     (clk),
+        .enable  (slot1_enable),
+        .scan_en (scan_en),
+        .gclk    (slot1_clk)
+      );
+
+      always @(posedge slot0_clk) begin
+        slot0_part <= wr_line[128*s +: WIDTH];
+      end
+
+      always @(posedge slot1_clk) begin
+        slot1_part <= wr_line[128*s +: WIDTH];
+      end
+
+      assign slot0_line[128*s +: WIDTH] = slot0_part;
+      assign slot1_line[128*s +: WIDTH] = slot1_part;
+    end
+  endgenerate
 
   always @(posedge clk) begin
     if (reset) begin
-      enable_q       <= 1'b0;
-      write_ptr      <= 1'b0;
-      read_ptr       <= 1'b0;
-      sched_read_ptr <= 1'b0;
-      slice_read_ptr <= 5'd0;
-      count          <= 2'd0;
-      wr_ready       <= 1'b0;
+      enable_q        <= 1'b0;
+      write_ptr       <= 1'b0;
+      read_ptr        <= 1'b0;
+      sched_read_ptr  <= 1'b0;
+      slice_read_ptr  <= 5'd0;
+      slice_write_ptr <= 5'd0;
+      count           <= 2'd0;
+      wr_ready        <= 1'b0;
     end else begin
-      enable_q       <= enable;
-      write_ptr      <= write_ptr ^ enqueue;
-      read_ptr       <= read_ptr ^ dequeue;
-      sched_read_ptr <= sched_read_ptr ^ dequeue;
-      slice_read_ptr <= slice_read_ptr ^ {5{dequeue}};
-      count          <= count_next;
-      wr_ready       <= enable_q & (count_next != 2'd2);
+      enable_q        <= enable;
+      write_ptr       <= write_ptr ^ enqueue;
+      read_ptr        <= read_ptr ^ dequeue;
+      sched_read_ptr  <= sched_read_ptr ^ dequeue;
+      slice_read_ptr  <= slice_read_ptr ^ {5{dequeue}};
+      slice_write_ptr <= slice_read_ptr;
+      count           <= count_next;
+      wr_ready        <= enable_q & (count_next != 2'd2);
     end
   end
 
@@ -188,21 +180,21 @@ module wpm_write_port #(
   assign write_want = head_valid & (sched_read_ptr ? slot1_in_range : slot0_in_range);
   assign write_bank = sched_read_ptr ? slot1_index[0] : slot0_index[0];
 
-  // head line for each slice
-  genvar s;
-
+  // head row for each slice, and the granted line one cycle later
   generate
     for (s = 0; s < 5; s = s + 1) begin : slice
-      wire [8:0] index = slice_read_ptr[s] ? slot1_index : slot0_index;
+      localparam WIDTH = (s == 4) ? 64 : 128;
 
-      assign slice_want[s]        = head_valid & (slice_read_ptr[s] ? slot1_in_range : slot0_in_range);
-      assign slice_bank[s]        = index[0];
-      assign slice_row[8*s +: 8]  = index[8:1];
+      wire [8:0]       index = slice_read_ptr[s] ? slot1_index : slot0_index;
+      wire [WIDTH-1:0] line  = slice_write_ptr[s] ? slot1_line[128*s +: WIDTH] : slot0_line[128*s +: WIDTH];
+
+      assign slice_bank[s]       = index[0];
+      assign slice_row[8*s +: 8] = index[8:1];
 
       if (s == 4) begin : byte_enable_slice
-        assign write_byte_en = slice_read_ptr[s] ? slot1_byte_en : slot0_byte_en;
+        assign write_byte_en = line;
       end else begin : data_slice
-        assign write_data[128*s +: 128] = slice_read_ptr[s] ? slot1_data[128*s +: 128] : slot0_data[128*s +: 128];
+        assign write_data[128*s +: 128] = line;
       end
     end
   endgenerate
