@@ -16,6 +16,7 @@ ENTRY = re.compile(r"^u_tracker\.entry\[(\d+)\]\.(\w+?)(\[\d+\])?$")
 # where each and-or reduction of the tracker ends, by register name
 READOUT = [
     (r"u_tracker\.(\w+)_found_status(\d)(\[\d+\])?$", r"\1 status\2"),
+    (r"u_tracker\.(\w+)_found_(snooped|error)(\[\d+\])?$", r"\1 \2"),
     (r"u_tracker\.(\w+)_found(\[\d+\])?$", r"\1 done"),
     (r"u_tracker\.timeout_event$", "sweep fire"),
     (r"u_tracker\.timeout_allocated$", "sweep mark"),
@@ -36,9 +37,9 @@ REST = {
 
 # staged line data outside the srams
 LINE_GROUPS = [
-    ("write slots", "u_write", re.compile(r"^u_write\.slot[01]_")),
+    ("write slots", "u_write", re.compile(r"^u_write\.(slot_slice\.)?slot[01]_")),
     ("write data", "u_lines", re.compile(r"^u_lines\.slice\.wdata$")),
-    ("read data", "u_lines", re.compile(r"^u_lines\.slice\.rdata[01]$")),
+    ("read data", "u_lines", re.compile(r"^u_lines\.slice\.rdata[01]?$")),
     ("d2h queue", "u_sched", re.compile(r"^u_sched\.queue\.beat_")),
 ]
 
