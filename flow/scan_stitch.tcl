@@ -191,3 +191,4 @@ if { $index != $chain_count } {
 if { $tie ne "" } {
   sweep [$tie getInst]
 }
+source $::env(DESIGN_DIR)/scan_enable_tree.tcl
