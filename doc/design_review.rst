@@ -66,12 +66,12 @@ The Cover column names the testbench runs (workload, latency, opcodes, errors, t
    * - R10
      - The farthest SRAM pins lie about 415 um apart, so the pull scheduler is about 250 um of routing from one of them, not 160 um.
      - low
-     - Cross-block control budgeted at 250 um, registered copies of the bank-mux select and read enables, and the spare cycle used for a registered SRAM address.
+     - Cross-block control budgeted at 250 um, the bank-mux selects and read-register enable registered in each slice, and the spare cycle used for a registered SRAM address.
      - Run place-01 (placed timing of the issue path to the farthest SRAM), testbench run latency (7 cycles), fault pull_latency_eight_cycles
    * - R11
      - ``d2h_ready`` and ``cmp_ready`` go straight into a flop, so a queue that advances on the registered ready shows a taken beat or completion again in the next cycle, and the link layer takes it twice.
      - high
-     - The output flops hold the head and the next item, and the port shows the next item when a select flop says the last one was taken.
+     - The D2H port shows the queue entry at a registered one-hot read pointer that advances at the end of each transfer cycle, so the ready input reaches flops alone. The completion port's output flops hold the head and the next item, and it shows the next item when a select flop says the last one was taken.
      - Run stalls, registered_ready_output.case, fault r11_beat_shown_twice
    * - R12
      - A snoop report for the request on index 9 is late, the request completes and index 9 is reused. The report lands on the new request, whose clean line is sent bogus and lost.
@@ -101,7 +101,7 @@ The Cover column names the testbench runs (workload, latency, opcodes, errors, t
    * - R17
      - With the registered SRAM address a beat issued in cycle I is shown in I + 4 and its credit returns in I + 5. Four credits then carry four lines in five cycles, below the required line rate.
      - high
-     - Five credits. The D2H output queue keeps four entries, and with ``d2h_ready`` low the fifth credited beat waits in the SRAM read register while the bank-mux stage holds.
+     - Five credits. The D2H output queue keeps four entries, and with ``d2h_ready`` low the fifth credited beat waits in its slice's read register, which holds with the beat's fields.
      - Pipeline model (pipeline_single, pipeline_hold, fault_credits, fault_no_hold, fault_six_credits; run model-01), run workload (line rate 1.0), run stalls (which holds a beat at the bank mux), model_credit_rate.case, fault r17_four_credits
    * - R18
      - A snoop report accepted in cycle I − 1 sets snooped in the cycle in which the pull port sends the clean beat. GO arrives later and the entry completes with BOGUS status, though no bogus beat was sent.

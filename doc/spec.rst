@@ -484,6 +484,8 @@ A first stitching by location after global placement gives the placer the chains
 Once the clock tree stands, the chains are stitched again by leaf: the leaves are taken from south to north, each chain takes an equal share of the flops, runs west through the southern half of its leaves and back east through the northern half, and visits each leaf once.
 A hop within a leaf then sees no skew, and only hops between leaves need hold delay.
 SDFH has only a QN output, so a chain inverts at every flop, and ``scan_out`` shows ``scan_in`` delayed by the chain's length and inverted when that length is odd.
+``scan_en`` is static in the functional mode and changes at the shift clock's pace, so its tree is built for slew and load alone, after global placement and from the placed loads: a BUFx8 for each patch of 12 um that holds up to 64 enable pins, a BUFx16f for each 32 um band of the strip, and a BUFx24 at the port, which also serves as the port's buffer.
+The buffers and inverter pairs that placement's repair had put on the net are removed first.
 
 Clock gates are ICG cells behind ``wpm_clock_gate``, with the test enable tied to ``scan_en`` so that every gated clock runs in shift.
 They gate the read register of each slice, each group of tracker entries, each write buffer slot and each D2H output queue entry.
