@@ -23,7 +23,7 @@ all: $(BUILD)/message.log $(BUILD)/pipeline_single.log $(BUILD)/pipeline_pair.lo
 faults: $(BUILD)/fault_drop_beat.fail $(BUILD)/fault_report_lag.fail \
 	$(BUILD)/fault_no_generation.fail $(BUILD)/fault_credits.fail $(BUILD)/fault_snoop_race.fail \
 	$(BUILD)/fault_ready_compare.fail $(BUILD)/fault_no_turn.fail $(BUILD)/fault_no_hold.fail \
-	$(BUILD)/fault_six_credits.fail
+	$(BUILD)/fault_six_credits.fail $(BUILD)/fault_late_count.fail $(BUILD)/fault_write_slot.fail
 
 $(BUILD):
 	mkdir -p $@
@@ -66,6 +66,12 @@ $(BUILD)/fault_no_hold.m: $(PIPELINE) | $(BUILD)
 $(BUILD)/fault_six_credits.m: $(PIPELINE) | $(BUILD)
 	sed $(PIPELINE_HOLD) $(call set,CREDITS,6) $< > $@
 
+$(BUILD)/fault_late_count.m: $(PIPELINE) | $(BUILD)
+	sed $(call set,FAULT_LATE_COUNT,true) $< > $@
+
+$(BUILD)/fault_write_slot.m: $(PIPELINE) | $(BUILD)
+	sed $(call set,FAULT_WRITE_AT_HEAD,true) $< > $@
+
 $(BUILD)/fault_snoop_race.m: $(PIPELINE) | $(BUILD)
 	sed $(call set,SNOOP_SETTLED_AT_PULL,false) $< > $@
 
@@ -89,7 +95,11 @@ $(BUILD)/fault_ready_compare.expect:
 $(BUILD)/fault_no_hold.expect:
 	@echo 'output queue overflow' > $@
 $(BUILD)/fault_six_credits.expect:
-	@echo 'beat lost behind the held bank mux' > $@
+	@echo 'beat lost in the held read register' > $@
+$(BUILD)/fault_late_count.expect:
+	@echo 'd2h credits cover every beat in flight' > $@
+$(BUILD)/fault_write_slot.expect:
+	@echo 'SRAM written from the wrong write slot' > $@
 
 # build and run
 $(BUILD)/%.c: $(BUILD)/%.m

@@ -27,6 +27,8 @@ const
   FAULT_NO_READY_COMPARE: false;
   FAULT_NO_TURN: false;
   FAULT_NO_HOLD: false;
+  FAULT_WRITE_AT_HEAD: false;
+  FAULT_LATE_COUNT: false;
 
 type
   index_t: 0..ENTRY_COUNT - 1;
@@ -41,6 +43,7 @@ type
   credit_count_t: 0..7;
   pull_slot_t: 0..PULL_TABLE - 1;
   pull_count_t: 0..PULL_TABLE;
+  write_slot_t: 0..1;
   beat_slot_t: 0..OUTPUT_QUEUE - 1;
   beat_count_t: 0..OUTPUT_QUEUE;
   completion_slot_t: 0..COMPLETION_QUEUE - 1;
@@ -79,6 +82,11 @@ type
     index: index_t;
     uqid: uqid_id_t;
     ready: boolean;
+  end;
+
+  slot_t: record
+    index: index_t;
+    line: gen_t;
   end;
 
   read_t: record
@@ -132,11 +140,13 @@ var
   tracker: array [index_t] of entry_state_t;
   line: array [index_t] of gen_t;
 
-  -- write port
+  -- write port, and the slot that the sram takes its line from
   write_ready: boolean;
   write_count: 0..2;
-  write_skid: array [0..1] of index_t;
+  write_head: write_slot_t;
+  write_slots: array [write_slot_t] of slot_t;
   write_stage: read_t;
+  write_line_slot: write_slot_t;
   turn_pull: boolean;
 
   -- response decode and snoop reports
@@ -154,7 +164,10 @@ var
   data_stage: read_t;
   data_held: boolean;
   beat_count: beat_count_t;
+  beat_valid: array [beat_slot_t] of boolean;
   beats: array [beat_slot_t] of beat_t;
+  beat_write: beat_slot_t;
+  beat_read: beat_slot_t;
   beat_taken: boolean;
   credit_count: credit_count_t;
   credit_ok: boolean;
@@ -208,9 +221,9 @@ end;
 
 function write_pending(i: index_t): boolean;
 begin
-  for k: 0..1 do
+  for k: write_slot_t do
     if k < write_count then
-      if write_skid[k] = i then return true; endif;
+      if write_slots[(write_head + k) % 2].index = i then return true; endif;
     endif;
   endfor;
   return write_stage.valid & write_stage.index = i;
@@ -297,13 +310,15 @@ begin
   return write_ready & engine[w].state = ENGINE_ISSUED & !write_pending(w);
 end;
 
-function beats_in_flight(): 0..OUTPUT_QUEUE + 3;
-var n: 0..OUTPUT_QUEUE + 3;
+-- a transferred beat holds its credit for one more cycle
+function beats_in_flight(): 0..OUTPUT_QUEUE + 4;
+var n: 0..OUTPUT_QUEUE + 4;
 begin
   n := beat_count;
   if issue_stage.valid then n := n + 1; endif;
   if access_stage.valid then n := n + 1; endif;
   if data_stage.valid then n := n + 1; endif;
+  if beat_taken then n := n + 1; endif;
   return n;
 end;
 
@@ -502,8 +517,10 @@ begin
 
   write_ready := false;
   write_count := 0;
-  undefine write_skid;
+  write_head := 0;
+  undefine write_slots;
   clear_read(write_stage);
+  write_line_slot := 0;
   turn_pull := false;
 
   h2d_ready := false;
@@ -521,7 +538,10 @@ begin
   clear_read(data_stage);
   data_held := false;
   beat_count := 0;
+  for k: beat_slot_t do beat_valid[k] := false; endfor;
   undefine beats;
+  beat_write := 0;
+  beat_read := 0;
   beat_taken := false;
   credit_count := CREDITS;
   credit_ok := false;
@@ -610,6 +630,8 @@ ruleset d2h_ready: boolean; cmp_ready: boolean do
     new_report: report_t;
     hold: boolean;
     credits: credit_count_t;
+    line_slot: slot_t;
+    tail: write_slot_t;
     u: uqid_id_t;
     i: index_t;
     n: 0..PULL_TABLE;
@@ -624,20 +646,17 @@ ruleset d2h_ready: boolean; cmp_ready: boolean do
     undefine snoop_input;
     for k: index_t do freed[k] := false; endfor;
 
-    -- d2h output stage
-    if beat_taken then
-      d2h_valid := beat_count >= 2;
-      if d2h_valid then shown := beats[1]; endif;
-    else
-      d2h_valid := beat_count >= 1;
-      if d2h_valid then shown := beats[0]; endif;
-    endif;
+    -- d2h output stage, the entry at the read pointer
+    d2h_valid := beat_valid[beat_read];
+    if d2h_valid then shown := beats[beat_read]; endif;
     d2h_transfer := d2h_valid & d2h_ready;
-    if d2h_transfer then take_beat(shown); endif;
+    if d2h_transfer then
+      take_beat(shown);
 
-    -- a credit comes back in the cycle after its beat left
-    if beat_taken & !beats[0].stalled then
-      assert beats[0].age <= CREDITS "credit held longer than the credits cover at full rate";
+      -- its credit comes back in the next cycle
+      if !shown.stalled then
+        assert shown.age + 1 <= CREDITS "credit held longer than the credits cover at full rate";
+      endif;
     endif;
 
     -- completion output stage
@@ -658,7 +677,7 @@ ruleset d2h_ready: boolean; cmp_ready: boolean do
     pull_place := claims + 1 <= COMPLETION_QUEUE;
 
     write_wants := write_count > 0;
-    if write_wants then write_index := write_skid[0]; endif;
+    if write_wants then write_index := write_slots[write_head].index; endif;
 
     oldest := PULL_TABLE;
     other := PULL_TABLE;
@@ -753,7 +772,17 @@ ruleset d2h_ready: boolean; cmp_ready: boolean do
       assert !tracker[i].allocated "write to an allocated entry";
       tracker[i].allocated := true;
       tracker[i].gen := engine[i].gen;
-      line[i] := engine[i].gen;
+
+      -- the sram takes the line from the slot granted last cycle, which may be reloaded at this edge
+      if FAULT_WRITE_AT_HEAD then
+        line_slot := write_slots[write_head];
+      else
+        line_slot := write_slots[write_line_slot];
+      endif;
+      assert !isundefined(line_slot.index) & line_slot.index = i & line_slot.line = engine[i].gen
+        "SRAM written from the wrong write slot";
+      line[i] := line_slot.line;
+      undefine write_slots[write_line_slot];
       engine[i].state := ENGINE_WRITTEN;
       if !FAULT_NO_READY_COMPARE then
         for k: pull_slot_t do
@@ -787,44 +816,41 @@ ruleset d2h_ready: boolean; cmp_ready: boolean do
     credit_count := credits;
     credit_ok := credits != 0 | d2h_transfer;
 
-    -- output queue advances one cycle after its transfer
-    if beat_taken then
-      for k: beat_slot_t do
-        if k + 1 < beat_count then
-          beats[k] := beats[k + 1];
-        endif;
-      endfor;
-      undefine beats[beat_count - 1];
-      beat_count := beat_count - 1;
-    endif;
+    -- read register holds while the registered count is full
+    hold := data_stage.valid & beat_count = OUTPUT_QUEUE & !FAULT_NO_HOLD;
+
+    -- output queue, the transferred entry is freed at the end of its cycle
     for k: beat_slot_t do
-      if k < beat_count then
-        if !(k = 0 & d2h_transfer) then
-          beats[k].stalled := true;
-          undefine beats[k].age;
-        elsif !beats[k].stalled then
-          beats[k].age := beats[k].age + 1;
-        endif;
+      if beat_valid[k] & !(k = beat_read & d2h_transfer) then
+        beats[k].stalled := true;
+        undefine beats[k].age;
       endif;
     endfor;
+    if d2h_transfer then
+      beat_valid[beat_read] := false;
+      undefine beats[beat_read];
+      beat_read := (beat_read + 1) % OUTPUT_QUEUE;
+      if !FAULT_LATE_COUNT then beat_count := beat_count - 1; endif;
+    endif;
+    if FAULT_LATE_COUNT & beat_taken then beat_count := beat_count - 1; endif;
 
-    -- bank mux holds its beat while the queue is full
-    hold := data_stage.valid & beat_count = OUTPUT_QUEUE & !FAULT_NO_HOLD;
     if hold then
-      -- a read now would reload the read registers under the held beat
-      assert !access_stage.valid "beat lost behind the held bank mux";
+      -- the read register is loaded for every beat, so a beat behind would overwrite the held one
+      assert !access_stage.valid "beat lost in the held read register";
       data_held := true;
     else
       if data_stage.valid then
-        assert beat_count < OUTPUT_QUEUE "output queue overflow";
+        assert !beat_valid[beat_write] "output queue overflow";
         check_beat(data_stage);
-        beats[beat_count].uqid := data_stage.uqid;
-        beats[beat_count].stalled := data_held;
+        beats[beat_write].uqid := data_stage.uqid;
+        beats[beat_write].stalled := data_held;
         if data_held then
-          undefine beats[beat_count].age;
+          undefine beats[beat_write].age;
         else
-          beats[beat_count].age := 4;
+          beats[beat_write].age := 4;
         endif;
+        beat_valid[beat_write] := true;
+        beat_write := (beat_write + 1) % OUTPUT_QUEUE;
         beat_count := beat_count + 1;
       endif;
       data_stage := access_stage;
@@ -869,20 +895,20 @@ ruleset d2h_ready: boolean; cmp_ready: boolean do
     endif;
     completion_taken := cmp_transfer;
 
-    -- write port
+    -- write port, slots loaded and granted in turn
+    write_line_slot := write_head;
     if write_go then
       write_stage.valid := true;
       write_stage.index := write_index;
-      if write_count = 2 then
-        write_skid[0] := write_skid[1];
-      endif;
-      undefine write_skid[write_count - 1];
+      write_head := 1 - write_head;
       write_count := write_count - 1;
     else
       clear_read(write_stage);
     endif;
     if w != ENTRY_COUNT then
-      write_skid[write_count] := w;
+      tail := (write_head + write_count) % 2;
+      write_slots[tail].index := w;
+      write_slots[tail].line := engine[w].gen;
       write_count := write_count + 1;
     endif;
 
@@ -982,5 +1008,5 @@ cover "ready pull waits for a credit"
 cover "output queue full"
   !QUEUE_FILLS | beat_count = OUTPUT_QUEUE;
 
-cover "bank mux holds a beat"
+cover "read register holds a beat"
   !QUEUE_FILLS | data_held;

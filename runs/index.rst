@@ -219,3 +219,13 @@ Every figure that rests on the SRAMs' typical-only Liberty is an estimate.
      - n/a
      - 59,427 (synthesis)
      - n/a
+   * - `model-02 <model-02.rst>`_
+     - d50f79d
+     - protocol and pipeline models, with the write slot, read register and D2H ring of release 1.2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
