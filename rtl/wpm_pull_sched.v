@@ -508,6 +508,10 @@ module wpm_pull_sched #(
   // completion queue has room, which is registered so that neither count feeds the arbitration
   wire [2:0] credit_next = credit_count - {2'b00, issue} + {2'b00, d2h_taken};
 
+  // both counts come from flops, so that the late d2h_ready only selects one
+  wire [2:0] count_kept           = queue_count + {2'b00, load};
+  wire [2:0] count_after_transfer = count_kept - 3'd1;
+
   always @(posedge clk) begin
     if (reset) begin
       queue_valid  <= {QUEUE{1'b0}};
@@ -525,7 +529,7 @@ module wpm_pull_sched #(
       if (transfer) begin
         read_at <= read_next;
       end
-      queue_count  <= queue_count + {2'b00, load} - {2'b00, transfer};
+      queue_count  <= transfer ? count_after_transfer : count_kept;
       d2h_taken    <= transfer;
       credit_count <= credit_next;
       issue_ok     <= ((credit_next != 3'd0) | transfer) & completion_room_next;
