@@ -65,6 +65,7 @@
       "+test=stalls",
       "+test=resets",
       "+test=cases",
+      "+test=cases +case=tests/cases/lane_error_every_entry.case",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
