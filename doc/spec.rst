@@ -8,7 +8,7 @@ The block stores the line, matches every H2D response to the entry that its CQID
 The accelerator carries two copies, one for each x16 CXL port.
 
 The block is implemented flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with ten SRAM macros.
-It was planned at about 50,000 placed cells, and its frozen function needs about 67,000 (see Placed cell count).
+It was planned at about 50,000 placed cells, and its function needs about 62,000 (see Placed cell count).
 It takes one line in and sends one line out every cycle (64 GB/s) when the write and the pull of a cycle fall in different banks.
 The ports, their timing and the registers are specified in the interface specification of this repository.
 
@@ -584,7 +584,7 @@ Placed cell count
 =================
 
 The plan put the block at about 50,000 placed cells, from about 12,400 flops of which the tracker's 512 entries of 14 bits were 7,168.
-At ``ENTRIES`` = 384, the smallest size accepted, the RTL holds 13,774 registers, because the line data is staged nine times outside the SRAMs and the decoded responses are copied for each group of entries.
+At ``ENTRIES`` = 384, the smallest size accepted, the RTL holds 12,686 registers, because the line data is staged seven times outside the SRAMs (two write slots, the read register and four queue entries) and the decoded responses are copied for each group of entries.
 Every register is kept by name through synthesis, and the count below matches the netlist unit by unit.
 
 .. list-table::
@@ -600,66 +600,67 @@ Every register is kept by name through synthesis, and the count below matches th
    * - Tracker
      - 384 entries of 14 bits (5,376), the sweep pointer with its group copies (111), the aging tick (33), group reductions of 12 bits in 6 groups (72), sweep result (11)
      - 5,603
-     - 34,667
-     - 6.19
-     - 36,299
+     - 36,093
+     - 6.44
+     - 37,406
    * - Pull scheduler
-     - pull table of 32 slots of 26 bits with its count (838), D2H output queue of 4 beats of 590 bits (2,360), push stage and beat pipeline (94), tracker pull port (111), credits, counts and output selects (33)
-     - 3,436
-     - 14,537
-     - 4.23
-     - 16,540
+     - pull table of 32 slots of 26 bits with its count (838), D2H output queue of 4 beats of 590 bits (2,360), push stage and beat pipeline (94), tracker pull port (111), credits, counts and the queue's pointers with 20 copies of the read pointer (97)
+     - 3,500
+     - 11,709
+     - 3.35
+     - 12,923
    * - Line buffer
-     - write data of 4 × 128 + 64 bits (576), read data of both banks (1,152), SRAM controls of 24 bits in 5 slices (120)
-     - 1,848
-     - 3,352
-     - 1.81
-     - 4,765
+     - read registers of 4 × 128 + 64 bits (576), SRAM controls of 23 bits in 5 slices (115)
+     - 691
+     - 2,168
+     - 3.14
+     - 2,996
    * - Write port
-     - two buffer slots of 588 bits (1,176), the allocate port with its group copies (134), pointers and ready (12)
-     - 1,322
-     - 1,417
-     - 1.07
-     - 3,720
+     - two buffer slots of 588 bits (1,176), the allocate port with its group copies (134), pointers, their copies and ready (17)
+     - 1,327
+     - 1,438
+     - 1.08
+     - 2,955
    * - Response decode
      - H2D input stage less 8 unread header bits (60), decoded lanes (67), CQID copies for 6 groups (282), snoop buffer and its copies (143)
      - 552
-     - 836
+     - 835
      - 1.51
-     - 1,326
+     - 1,304
    * - Completion
      - queue of 32 × 11 bits (352), push registers (84), pointers and count (43), output stage (26)
      - 505
-     - 2,342
-     - 4.64
-     - 2,647
+     - 2,349
+     - 4.65
+     - 2,572
    * - Register block
      - six 32-bit counters with carry and all-ones flops (258), handshake and read data on both clocks (109), control (26), event registers (76), error and timeout logs (33)
      - 502
-     - 2,239
-     - 4.46
-     - 2,102
+     - 1,709
+     - 3.40
+     - 2,058
    * - Reset synchronizers, constant outputs
      - three of 2 flops
      - 6
      - 27
      -
-     - 25
+     - 23
    * - Total
      -
-     - 13,774
-     - 59,417
-     - 4.31
-     - 67,424
+     - 12,686
+     - 56,328
+     - 4.44
+     - 62,237
 
-Synthesized cells are counted on the netlist of run final-03 (synthesis at its highest effort), and placed cells on its routed database, each with the unit that it serves.
-Layout added 2,737 hold buffers, 442 clock buffers, 1,353 port buffers and 4,067 repair buffers and inverters (693 of them in the ``scan_en`` tree), and wrote 1,112 gates in place of 1,704 synthesized ones, so 59,417 synthesized cells became 67,424 placed (run final-03).
+Synthesized cells are counted on the netlist of run final-06 and placed cells on its routed database, each with the unit that it serves.
+Layout added 1,106 hold buffers, 406 clock buffers, 1,349 port buffers, the ``scan_en`` tree of 333 buffers and 3,225 repair buffers and inverters, and wrote 584 gates in place of 1,094 synthesized ones, so 56,328 synthesized cells became 62,237 placed.
 
-The tracker costs about 90 synthesized cells an entry: 14 flops and some 76 gates that decode the allocate, lane, pull, snoop and sweep selects, merge both lanes into the next state and feed 20 AND-OR reductions.
-Of the 11,991 inverters, about 5,000 follow a flop's QN output (SDFH has no Q), and most of the rest follow gates whose inverting form the kit has only in the sizes below x1 that the platform bars.
-The plan's 50,000 assumed 40,000 to 43,000 synthesized cells for 12,400 registers, 2.2 to 2.5 further cells a register, where the frozen RTL needs 3.3, and it assumed some 7,000 to 10,000 cells from layout, where the rebuilt layout adds 8,000.
-The frozen function therefore needs about 59,000 cells before layout and about 67,000 placed, and 67,000 replaces the plan's 50,000 as the expected count.
-Each attempt to build it in fewer cells is recorded in run cells-01.
+The tracker costs about 94 synthesized cells an entry: 14 flops and some 80 gates that decode the allocate, lane, pull, snoop and sweep selects, merge both lanes into the next state and feed 15 AND-OR reductions.
+Run cells-02 splits these gates by function, and the read outs, the next state and the logic that both use take about 15, 25 and 24 cells an entry.
+Of the 11,604 inverters, about 5,000 follow a flop's QN output (SDFH has no Q), and most of the rest follow gates whose inverting form the kit has only in the sizes below x1 that the platform bars.
+The plan's 50,000 assumed 40,000 to 43,000 synthesized cells for 12,400 registers, 2.2 to 2.5 further cells a register, where the RTL needs 3.4, and some 7,000 to 10,000 cells from layout, where the layout adds 5,900.
+The function therefore needs about 56,000 cells before layout and about 62,000 placed, and 62,000 replaces the plan's 50,000 as the expected count.
+Runs cells-01 and cells-03 record each attempt to build it in fewer cells, and the tracker alone, at 37,406 placed cells, is three quarters of the planned 50,000.
 
 Power grid and bumps
 ====================

@@ -229,3 +229,13 @@ Every figure that rests on the SRAMs' typical-only Liberty is an estimate.
      - n/a
      - n/a
      - n/a
+   * - `cells-03 <cells-03.rst>`_
+     - 1af985c
+     - candidates of release 1.2 by synthesis (S1 to S5) and trial layout (L1 to L6), with a trial sign-off of L4
+     - +55.9 (L6, router's extraction)
+     - 0
+     - +13.0 (L6, router's extraction)
+     - 0
+     - n/a
+     - 62,237 (L6)
+     - n/a
