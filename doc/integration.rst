@@ -17,7 +17,7 @@ Hand-off views
 ``make views`` writes the views below from the routed block in build/pnr (final.odb and the files beside it) into build/pnr/views/, and ``VIEWS_DIR`` moves them.
 Each view that is written rather than copied comes from a session of its own, and nothing in the step rebuilds the layout.
 A check then reads every view back and prints a figure for each (check/views.log).
-The figures that the views carry are those of run final-03, whose layout releases 1.0 and 1.1 share.
+The figures that the views carry are those of run final-06, the layout of release 1.2 (releases 1.0 and 1.1 shared the layout of run final-03).
 
 The LEF abstract, the three Liberty models and the two SDC files are also committed under views/, each with a first line that names ``make views`` and the run it was committed from.
 Every whole sign-off compares them with the views just built, and fails if they differ (Liberty figures may differ by 1% or 0.5 ps).
@@ -159,7 +159,7 @@ Inputs are assumed to be driven by BUFx4_ASAP7_75t_L, and every output drives 5 
 Timing exceptions at the chip
 =============================
 
-The bounds on the crossings and on the reset pins given under Clocks and resets (``set_max_delay 1.0 -ignore_clock_latency`` with ``set_false_path -hold``) were met in the sign-off of run final-03.
+The bounds on the crossings and on the reset pins given under Clocks and resets (``set_max_delay 1.0 -ignore_clock_latency`` with ``set_false_path -hold``) were met in the sign-off of run final-06.
 A Liberty model has no arc for a path between two of the block's own registers, and no bound that ignores clock latency, so the models carry none of them.
 They give ``rst_n`` a setup check against ``clk``, and ``reg_rst_n`` setup checks against ``clk`` and ``reg_clk``, with no hold check on either.
 
@@ -206,7 +206,7 @@ Power grid and bumps
 
 The block carries its own grid from M1 to M9, without a ring, and takes its supply only from bumps above it.
 M8 and M9 are full meshes over the whole die and carry no signals, M5 and M6 tie the meshes to the cells and to the SRAMs, and M1 and M2 carry the followpins.
-The grid is built by flow/pdn.tcl in the floorplan step, and the figures below are those of the routed database of run final-02. The floorplan and grid scripts have not changed since, so run final-03 carries the same grid.
+The grid is built by flow/pdn.tcl in the floorplan step, and the figures below are those of the routed database of run final-02. The floorplan and grid scripts have not changed since, so runs final-03 and final-06 carry the same grid.
 The specification's section Power grid and bumps sets the limit, splits the budget between the layers and estimates each part, and this section does not repeat that.
 
 .. list-table::
@@ -349,8 +349,8 @@ That is the corner at which sign-off judges power and drop and at which the spec
 The fast corner (0.77 V, 0 C) draws the most current, so the analysis is repeated there as a sensitivity, with the fast Liberty and the percentage of 0.77 V.
 The SRAMs have no fast view and keep their figures at both corners.
 
-On the routed database of run final-03 the report reads as below (run ir-02).
-The workload drew 63.9 mW (26.2 mW in the cells and 37.7 mW in the SRAMs as counted, against 28.6 mW by their Liberty), so the analysis ran at 79.9 mW.
+On the routed database of release 1.2 (run final-06) the report reads as below (run ir-04).
+The workload drew 61.1 mW (23.4 mW in the cells and 37.7 mW in the SRAMs as counted, against 28.6 mW by their Liberty), so the analysis ran at 76.3 mW.
 
 .. list-table::
    :header-rows: 1
@@ -360,35 +360,36 @@ The workload drew 63.9 mW (26.2 mW in the cells and 37.7 mW in the SRAMs as coun
      - VDD
      - VSS
    * - Worst drop
-     - 9.98 mV (1.43%)
-     - 9.34 mV (1.33%)
+     - 11.54 mV (1.65%)
+     - 9.89 mV (1.41%)
    * - Where (um from the die's lower-left corner)
-     - (400.46, 20.79), slice 3's channel
-     - (400.46, 21.06), slice 3's channel
+     - (55.13, 76.95), slice 0's channel
+     - (54.70, 77.22), slice 0's channel
    * - Mean drop over the supply pins
-     - 2.07 mV
-     - 2.03 mV
+     - 1.93 mV
+     - 1.86 mV
    * - Bump feed and M9
-     - 1.81 mV
-     - 1.82 mV
+     - 1.64 mV
+     - 1.60 mV
    * - M8
-     - 0.33 mV
      - 0.43 mV
+     - 0.41 mV
    * - V5 to V7 stacks, M5 to M7
-     - 0.75 mV
-     - 1.04 mV
+     - 1.91 mV
+     - 1.63 mV
    * - V1 to V4, M1 to M4 and the followpins
-     - 7.10 mV
-     - 6.05 mV
+     - 7.56 mV
+     - 6.25 mV
 
-Both worst points lie in a channel near the ends of cell rows, where the followpins stop at a macro.
+Both worst points lie in a channel near the ends of cell rows, where the followpins stop at a macro, and the channels hold the write slots, which switch at the line rate.
+In release 1.1 (run ir-02 on run final-03) the worst points were 1.43% and 1.33% in slice 3's channel.
 The mesh and the stacks take less than the specification's shares for them, and the followpins with their single-cut stacks take more than their share (3.0 mV at the workload's own power, 3.75 mV at this load), which the rest of the budget covers.
 
 The power and the drop rest on the SRAMs' typical-only Liberty and the specification's SRAM figures, so they are estimates.
-At the fast corner the cells draw 33.7 mW, the workload 71.4 mW and the analysis runs at 89.2 mW (run ir-03).
-The worst drop is then 11.40 mV on VDD (1.48% of 0.77 V) and 10.42 mV on VSS (1.35%), at the same points, against the limit of 3% (23.1 mV).
-If the SRAMs' power rose with the square of the supply, the drop would rise to at most 1.65% on VDD.
-Sign-off's own analysis of the same layout, fed at the points above at the workload's own power, is given in run final-03.
+At the fast corner the cells draw 30.0 mW, the workload 67.7 mW and the analysis runs at 84.7 mW (run ir-04).
+The worst drop is then 13.40 mV on VDD (1.74% of 0.77 V) and 11.46 mV on VSS (1.49%), at the same points, against the limit of 3% (23.1 mV).
+If the SRAMs' power rose with the square of the supply, the current and the drop would rise by a further 11% at most, to at most 1.93% on VDD.
+Sign-off's own analysis of the same layout, fed at the points above at the workload's own power, is given in run final-06.
 The trial placement's estimate of run ir-01 read 1.79% on VDD and 1.26% on VSS at 1.25 times its load.
 
 Placing two instances

@@ -144,6 +144,8 @@ In that cycle the allocate port sets allocated, loads gen from ``wr_gen`` and po
 The allocation proceeds even when ``wr_gen`` equals the entry's gen, which is an error of the write-back engine with an outcome that is not specified and not tested.
 The SRAM takes the line straight from its skid buffer slot, selected by a registered copy of the slot pointer of the grant cycle.
 A slot granted in cycle G can take a new line at the earliest at the edge that ends G + 1, which is the edge at which the SRAM takes the old one, so no write data register is needed.
+The two slots serve the registered ``wr_ready``: a line accepted while the head waits for its bank, because of a conflict with the pull or a full completion queue, needs a place, and one slot a cycle then keeps the line rate.
+The write data register of release 1.1 served only the distance from the slots to the SRAMs, which the slots now cover by sitting in the slices' channels.
 A write whose ``wr_index`` is at or above ``ENTRIES`` is accepted and leaves the skid buffer without a bank grant.
 Nothing is stored or allocated, and the write is logged and counted as an index range error.
 

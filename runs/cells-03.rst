@@ -172,6 +172,10 @@ Keeping the HB delay cells out of setup repair (L2, L3) mended two paths of L1 t
 rebuffered with them (the timeout index into the pull table, and ``d2h_ready`` into the read
 pointer), but repair then rebuilt some 700 more gates, and the count rose. It was not kept.
 
+Cells that repeat another cell's master and input net, which the census counts, fell from
+1,262 layout cells in final-05 (688 buffers, 182 delay cells, 392 inverters) to 695 in L6 (500,
+114 and 81). No step was written against them in this release.
+
 In L3 and L4 one of the ten SRAM clocks came out at 280 ps against its aim of 217 ps, which
 costs about 170 hold cells at that SRAM's inputs. The router's setup slack of L4 sits on
 the lanes' repeat and ready read-outs into the register block and the scheduler, and on the
