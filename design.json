@@ -64,8 +64,7 @@
       "+test=timeouts",
       "+test=stalls",
       "+test=resets",
-      "+test=cases",
-      "+test=cases +case=tests/cases/lane_error_every_entry.case",
+      "+test=cases +cases=tests/cases/cases.list",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",

@@ -4,7 +4,7 @@ fails = "bench:run/test=stalls"
 
 [[fault]]
 patch = "tests/faults/r2_early_response_dropped.patch"
-fails = "bench:run/test=cases"
+fails = "bench:run/test=cases,cases=cases.list"
 
 [[fault]]
 patch = "tests/faults/r3_drop_sends_beat.patch"
@@ -16,7 +16,7 @@ fails = "bench:run/test=latency"
 
 [[fault]]
 patch = "tests/faults/r6_two_lanes_complete_one_entry.patch"
-fails = "bench:run/test=cases"
+fails = "bench:run/test=cases,cases=cases.list"
 
 [[fault]]
 patch = "tests/faults/r11_beat_shown_twice.patch"
@@ -24,7 +24,7 @@ fails = "bench:run/test=stalls"
 
 [[fault]]
 patch = "tests/faults/r12_late_snoop_on_reused_index.patch"
-fails = "bench:run/test=cases"
+fails = "bench:run/test=cases,cases=cases.list"
 
 [[fault]]
 patch = "tests/faults/r13_drop_before_line_never_completes.patch"
