@@ -36,6 +36,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--columns", type=int, default=49)
     parser.add_argument("--rows", type=int, default=10)
+    parser.add_argument("--map", action="store_true", help="print the checked windows, north up")
     parser.add_argument("draws", nargs="+", help="output folders of the drc runs")
     args = parser.parse_args()
 
@@ -52,6 +53,9 @@ def main():
         seen |= cells
         print(f"{folder}: {len(cells)} windows, {len(new)} not seen before")
     print(f"checked {len(seen)} of {windows} windows, {windows - len(seen)} not checked")
+    if args.map:
+        for row in reversed(range(args.rows)):
+            print("".join("#" if (column, row) in seen else "." for column in range(args.columns)))
 
 
 if __name__ == "__main__":
