@@ -17,7 +17,7 @@ Hand-off views
 ``make views`` writes the views below from the routed block in build/pnr (final.odb and the files beside it) into build/pnr/views/, and ``VIEWS_DIR`` moves them.
 Each view that is written rather than copied comes from a session of its own, and nothing in the step rebuilds the layout.
 A check then reads every view back and prints a figure for each (check/views.log).
-The figures that the views carry are those of run final-06, the layout of release 1.2 (releases 1.0 and 1.1 shared the layout of run final-03).
+The figures that the views carry are those of run final-07, the layout of release 1.2 (releases 1.0 and 1.1 shared the layout of run final-03).
 
 The LEF abstract, the three Liberty models and the two SDC files are also committed under views/, each with a first line that names ``make views`` and the run it was committed from.
 Every whole sign-off compares them with the views just built, and fails if they differ (Liberty figures may differ by 1% or 0.5 ps).
@@ -159,7 +159,7 @@ Inputs are assumed to be driven by BUFx4_ASAP7_75t_L, and every output drives 5 
 Timing exceptions at the chip
 =============================
 
-The bounds on the crossings and on the reset pins given under Clocks and resets (``set_max_delay 1.0 -ignore_clock_latency`` with ``set_false_path -hold``) were met in the sign-off of run final-06.
+The bounds on the crossings and on the reset pins given under Clocks and resets (``set_max_delay 1.0 -ignore_clock_latency`` with ``set_false_path -hold``) were met in the sign-off of run final-07.
 A Liberty model has no arc for a path between two of the block's own registers, and no bound that ignores clock latency, so the models carry none of them.
 They give ``rst_n`` a setup check against ``clk``, and ``reg_rst_n`` setup checks against ``clk`` and ``reg_clk``, with no hold check on either.
 
@@ -206,7 +206,7 @@ Power grid and bumps
 
 The block carries its own grid from M1 to M9, without a ring, and takes its supply only from bumps above it.
 M8 and M9 are full meshes over the whole die and carry no signals, M5 and M6 tie the meshes to the cells and to the SRAMs, and M1 and M2 carry the followpins.
-The grid is built by flow/pdn.tcl in the floorplan step, and the figures below are those of the routed database of run final-02. The floorplan and grid scripts have not changed since, so runs final-03 and final-06 carry the same grid.
+The grid is built by flow/pdn.tcl in the floorplan step, and the figures below are those of the routed database of run final-02. The floorplan and grid scripts have not changed since, so runs final-03 and final-07 carry the same grid.
 The specification's section Power grid and bumps sets the limit, splits the budget between the layers and estimates each part, and this section does not repeat that.
 
 .. list-table::
@@ -349,7 +349,7 @@ That is the corner at which sign-off judges power and drop and at which the spec
 The fast corner (0.77 V, 0 C) draws the most current, so the analysis is repeated there as a sensitivity, with the fast Liberty and the percentage of 0.77 V.
 The SRAMs have no fast view and keep their figures at both corners.
 
-On the routed database of release 1.2 (run final-06) the report reads as below (run ir-04).
+On the routed database of release 1.2 (run final-07) the report reads as below (run ir-04).
 The workload drew 61.1 mW (23.4 mW in the cells and 37.7 mW in the SRAMs as counted, against 28.6 mW by their Liberty), so the analysis ran at 76.3 mW.
 
 .. list-table::
@@ -389,7 +389,7 @@ The power and the drop rest on the SRAMs' typical-only Liberty and the specifica
 At the fast corner the cells draw 30.0 mW, the workload 67.7 mW and the analysis runs at 84.7 mW (run ir-04).
 The worst drop is then 13.40 mV on VDD (1.74% of 0.77 V) and 11.46 mV on VSS (1.49%), at the same points, against the limit of 3% (23.1 mV).
 If the SRAMs' power rose with the square of the supply, the current and the drop would rise by a further 11% at most, to at most 1.93% on VDD.
-Sign-off's own analysis of the same layout, fed at the points above at the workload's own power, is given in run final-06.
+Sign-off's own analysis of the same layout, fed at the points above at the workload's own power, is given in run final-07.
 The trial placement's estimate of run ir-01 read 1.79% on VDD and 1.26% on VSS at 1.25 times its load.
 
 Placing two instances

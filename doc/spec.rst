@@ -654,7 +654,7 @@ Every register is kept by name through synthesis, and the count below matches th
      - 4.44
      - 62,237
 
-Synthesized cells are counted on the netlist of run final-06 and placed cells on its routed database, each with the unit that it serves.
+Synthesized cells are counted on the netlist of run final-07 and placed cells on its routed database, each with the unit that it serves.
 Layout added 1,106 hold buffers, 406 clock buffers, 1,349 port buffers, the ``scan_en`` tree of 333 buffers and 3,225 repair buffers and inverters, and wrote 584 gates in place of 1,094 synthesized ones, so 56,328 synthesized cells became 62,237 placed.
 
 The tracker costs about 94 synthesized cells an entry: 14 flops and some 80 gates that decode the allocate, lane, pull, snoop and sweep selects, merge both lanes into the next state and feed 15 AND-OR reductions.

@@ -239,3 +239,43 @@ Every figure that rests on the SRAMs' typical-only Liberty is an estimate.
      - n/a
      - 62,237 (L6)
      - n/a
+   * - `ir-04 <ir-04.rst>`_
+     - ba11c80
+     - static drop of release 1.2's routed grid at 1.25 times the workload, typical and fast corners
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 62,237
+     - n/a
+   * - `final-06 <final-06.rst>`_
+     - 0405bb0
+     - whole sign-off of the release 1.2 candidate from a clean clone (FAIL: design, a thirteenth testbench run)
+     - +66.0 (func SS, extracted)
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 62,237
+     - 9,390
+   * - `final-07 <final-07.rst>`_
+     - ba11c80
+     - whole sign-off of the release 1.2 candidate from a clean clone (PASS, lock, rebuilt and 13 faults included)
+     - +66.0 (func SS, extracted)
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 62,237
+     - 9,390
+   * - `drc-02 <drc-02.rst>`_
+     - ba11c80
+     - DRC draws on release 1.2's layout: the sign-off's and seeds 1 and 2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (177 of 490 windows)
+     - n/a
+     - n/a

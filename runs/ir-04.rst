@@ -2,9 +2,9 @@
 ir-04: static drop of release 1.2 at 1.25 times the workload
 ============================================================
 
-``make ir-report`` ran on the routed layout of release 1.2 (run final-06; the report read
+``make ir-report`` ran on the routed layout of release 1.2 (run final-07; the report read
 the trial build L6 of run cells-03, whose synthesized netlist and routed DEF have the same
-SHA-256 as final-06's). As in run ir-03, the activity comes from the testbench's full-rate
+SHA-256 as final-07's). As in run ir-03, the activity comes from the testbench's full-rate
 drain on the routed netlist, the power is taken at the typical corner and again at the fast
 corner as a sensitivity, and every bump feeds its rail.
 

@@ -1,0 +1,60 @@
+==============================================
+drc-02: DRC draws on the layout of release 1.2
+==============================================
+
+Sign-off's DRC deck runs on 98 of the die's 490 windows of 10 um a run, drawn by a seed, and
+the draw favours windows that hold more signal wire. On the layout of release 1.2 (run
+final-07; the draws by seed read the trial build L6 of run cells-03, whose routed DEF and GDS
+come from the same netlist and scripts and whose DEF has the same SHA-256) the whole
+sign-off drew its default windows, and further draws ran one after another as ``signoff run
+signoff/wpm.toml --only drc --seed N -j 3``, each into a folder of its own, in the
+background of the other runs. ``flow/drc_windows.py --map`` counts the distinct windows of
+all draws from their window files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Verdict
+     - Time
+     - New windows
+     - Windows checked so far
+   * - final-07 (default seed)
+     - PASS
+     - within the whole run
+     - 98
+     - 98
+   * - seed 1
+     - PASS
+     - 52 min
+     - 55
+     - 153
+   * - seed 2
+     - PASS
+     - 52 min
+     - 24
+     - 177
+
+Every draw passed, with no marker outside the rules that stock blocks break too (between
+59,911 and 61,023 such markers a draw, in 14 or 15 rules, which sign-off does not judge).
+177 of the 490 windows were checked and 313 were not. A draw took 52 minutes beside the
+sign-off runs, and the new windows fell from 98 to 55 and 24, so the draws return more and
+more the same windows. The windows never drawn lie over the SRAM bodies, whose cells the GDS
+leaves empty, and in the routing band above the macros, both of which hold little signal
+wire, as the map shows (``#`` checked, ``.`` not; north up, west left, one character a
+window). A fourth draw (seed 3) was still running when this record was written and is not
+counted. Release 1.1's layout had 253 windows checked by eight draws (run drc-01); release
+1.2's remaining windows were not checked.
+
+.. code-block:: text
+
+   .#.......#...........#.#####.......#.............
+   .....#...##.....#..#########.....#.##.#..#...#...
+   .#..............##..##########.....##...##.......
+   .#..............###############....##...#........
+   .#.............###.#####..#####..................
+   ................#.#######.######....#............
+   .........##...##########.######....##...#..#.....
+   ###.##....#...####.##.###.##..#...#.#............
+   #....#...##...####...######.##.....#....##.....#.
+   #...##........###########.###......#....#..#.##..
