@@ -42,8 +42,8 @@ sign-off runs, and the new windows fell from 98 to 55 and 24, so the draws retur
 more the same windows. The windows never drawn lie over the SRAM bodies, whose cells the GDS
 leaves empty, and in the routing band above the macros, both of which hold little signal
 wire, as the map shows (``#`` checked, ``.`` not; north up, west left, one character a
-window). A fourth draw (seed 3) was still running when this record was written and is not
-counted. Release 1.1's layout had 253 windows checked by eight draws (run drc-01); release
+window). A fourth draw (seed 3) was stopped unfinished to free the cores for the release run and is
+not counted. Release 1.1's layout had 253 windows checked by eight draws (run drc-01); release
 1.2's remaining windows were not checked.
 
 .. code-block:: text
