@@ -62,7 +62,7 @@ The Cover column names the testbench runs (workload, latency, opcodes, errors, t
      - SRAM input hold buffers, scan shift hold buffers and the clock tree turn a netlist of 50,000 cells into 57,000 to 60,000 placed cells.
      - medium
      - ``ENTRIES`` is chosen so that the projected placed count (synthesis plus layout's additions) comes nearest 50,000.
-     - Run synth-01 (synthesized count and projection, 72,800 to 75,700), run final-02 (77,325 placed, 11,424 of them hold buffers), runs hold-01 and cells-01 (the hold buffers by cause and the count by unit) run final-03 (67,424 placed, 2,737 of them hold buffers), runs cells-02 and cells-03 (the cells by function, and release 1.2's candidates) and run final-07 (62,237 placed, 1,106 of them hold buffers). The planned 50,000 is missed and stays open; the specification's section Placed cell count derives the 62,000 that the function needs.
+     - Run synth-01 (synthesized count and projection, 72,800 to 75,700), run final-02 (77,325 placed, 11,424 of them hold buffers), runs hold-01 and cells-01 (the hold buffers by cause and the count by unit), run final-03 (67,424 placed, 2,737 of them hold buffers), runs cells-02 and cells-03 (the cells by function, and release 1.2's candidates) and run final-07 (62,237 placed, 1,106 of them hold buffers). The planned 50,000 is missed and stays open; the specification's section Placed cell count derives the 62,000 that the function needs.
    * - R10
      - The farthest SRAM pins lie about 415 um apart, so the pull scheduler is about 250 um of routing from one of them, not 160 um.
      - low

@@ -447,25 +447,25 @@ Every clock gate clocks registers of one region of the floorplan only (see Scan 
 
    * - Quantity
      - Budget
-     - Rebuilt layout, SS / FF (run final-03)
+     - Layout of release 1.2, SS / FF (run final-07)
    * - ``core_clk`` insertion delay
      - under 350 ps at SS
-     - 271.9 / 162.6 ps (median)
+     - 295.9 / 177.4 ps (median)
    * - Spread of the register arrivals, whole block
      - 40 ps
-     - 34.3 / 35.2 ps
+     - 28.4 / 23.6 ps
    * - Spread within a region
      - 30 ps
-     - 13.9 to 26.6 / 10.9 to 28.4 ps
+     - 6.8 to 22.7 / 7.8 to 20.1 ps
    * - Port registers from the mean arrival
      - 30 ps (sign-off's bound)
-     - 20.5 / 15.8 ps (sign-off: 22.6 ps at SS)
+     - 17.6 / 13.6 ps (sign-off: 16.2 ps at SS)
    * - SRAM clocks
      - 60 ps ahead of the earliest register that drives the SRAM, and at most 110 ps ahead of the latest read register
-     - 197 to 222 / 125 to 141 ps, against registers from 261 / 148 ps
+     - 214 to 236 / 134 to 147 ps, against registers from 288 / 169 ps
    * - ``reg_clk`` insertion delay and spread
      - 150 ps, 20 ps
-     - 97.6 / 60.5 ps, 6.7 / 4.5 ps
+     - 99.4 / 61.2 ps, 6.0 / 4.6 ps
 
 The SRAM clock pins are taken off the clock net before the tree is built, since the builder would put them on a tree of their own, clocked well ahead of the registers.
 Once the tree stands, each SRAM gets a branch of two buffers: one beside a tree net whose arrival is chosen for the SRAM's aim, and one at the SRAM's clock pin.

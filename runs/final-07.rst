@@ -138,3 +138,15 @@ the workload's power rose from 1.00% to 1.13%.
 The outline is that of release 1.0. At the floorplan the synthesized cell area with scan
 flops (8,965 um2) and the SRAMs fill 46.5% of the core, against 48.0% in release 1.1, and
 routed 47.4% (47.7% with the tap cells).
+
+The clock report (``make pnr-clock-report-final``, on the trial build L6 with the same routed
+layout) gives the figures of the specification's section Clock distribution:
+
+.. code-block:: text
+
+   CLOCK slow clk registers 12610: insertion min 287.5 median 295.9 max 315.9 mean 297.5, spread 28.4
+   CLOCK slow clk port registers 1259: farthest 17.6 from the mean of all
+   CLOCK slow SRAM clocks 10: min 213.5 median 227.3 max 236.2 mean 225.9
+   CLOCK fast clk registers 12610: insertion min 168.8 median 177.4 max 192.3 mean 178.7, spread 23.6
+   CLOCK fast clk port registers 1259: farthest 13.6 from the mean of all
+   CLOCK fast SRAM clocks 10: min 133.9 median 143.1 max 147.0 mean 141.5
