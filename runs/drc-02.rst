@@ -34,27 +34,37 @@ all draws from their window files.
      - 52 min
      - 24
      - 177
+   * - seed 3
+     - PASS
+     - 21 min
+     - 22
+     - 199
+   * - seed 4
+     - PASS
+     - 21 min
+     - 18
+     - 217
 
 Every draw passed, with no marker outside the rules that stock blocks break too (between
-59,911 and 61,023 such markers a draw, in 14 or 15 rules, which sign-off does not judge).
-177 of the 490 windows were checked and 313 were not. A draw took 52 minutes beside the
-sign-off runs, and the new windows fell from 98 to 55 and 24, so the draws return more and
-more the same windows. The windows never drawn lie over the SRAM bodies, whose cells the GDS
-leaves empty, and in the routing band above the macros, both of which hold little signal
-wire, as the map shows (``#`` checked, ``.`` not; north up, west left, one character a
-window). A fourth draw (seed 3) was stopped unfinished to free the cores for the release run and is
-not counted. Release 1.1's layout had 253 windows checked by eight draws (run drc-01); release
-1.2's remaining windows were not checked.
+59,911 and 61,738 such markers a draw, in 14 or 15 rules, which sign-off does not judge).
+217 of the 490 windows were checked and 273 were not. Seeds 1 and 2 ran beside the sign-off
+runs and took 52 minutes each, seeds 3 and 4 ran side by side with nothing else and took 21.
+The new windows fell from 98 to 55, 24, 22 and 18, so the draws return more and more the
+same windows. The windows never drawn lie over the SRAM bodies, whose cells the GDS leaves
+empty, and in the routing band above the macros, both of which hold little signal wire, as
+the map shows (``#`` checked, ``.`` not; north up, west left, one character a window).
+Release 1.1's layout had 253 windows checked by eight draws (run drc-01); release 1.2's
+remaining 273 windows were not checked.
 
 .. code-block:: text
 
-   .#.......#...........#.#####.......#.............
-   .....#...##.....#..#########.....#.##.#..#...#...
-   .#..............##..##########.....##...##.......
+   .#.......#...........#######.......#.............
+   .....#.#.##.....#..#########....##.##.#.##...#...
+   .#..#...........##.###########....###...##.......
    .#..............###############....##...#........
-   .#.............###.#####..#####..................
-   ................#.#######.######....#............
-   .........##...##########.######....##...#..#.....
-   ###.##....#...####.##.###.##..#...#.#............
-   #....#...##...####...######.##.....#....##.....#.
-   #...##........###########.###......#....#..#.##..
+   ##.............#########.#######........#..#....#
+   ....#.....#...###.#######.######....#.......#....
+   #..#.#...##...#################....##...##.#.....
+   ###.##...##...####.######.###.#...#.#...#....#...
+   #...##...##...####...#########.....##...##....##.
+   #...##...##...###########.####..#.###...##.#.##..
