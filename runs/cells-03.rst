@@ -176,8 +176,9 @@ Cells that repeat another cell's master and input net, which the census counts, 
 1,262 layout cells in final-05 (688 buffers, 182 delay cells, 392 inverters) to 695 in L6 (500,
 114 and 81). No step was written against them in this release.
 
-In L3 and L4 one of the ten SRAM clocks came out at 280 ps against its aim of 217 ps, which
-costs about 170 hold cells at that SRAM's inputs. The router's setup slack of L4 sits on
+In L3 and L4 one of the ten SRAM clocks read 280 ps against its aim of 217 ps by the tree
+stage's estimate, and L3 carried 176 more hold cells at SRAM inputs than L1. On L6's
+extracted layout the ten SRAM clocks lie at 214 to 236 ps at SS (run final-07). The router's setup slack of L4 sits on
 the lanes' repeat and ready read-outs into the register block and the scheduler, and on the
 byte enables of the D2H output mux.
 
