@@ -44,27 +44,37 @@ all draws from their window files.
      - 21 min
      - 18
      - 217
+   * - seed 5
+     - PASS
+     - 21 min
+     - 13
+     - 230
+   * - seed 6
+     - PASS
+     - 21 min
+     - 10
+     - 240
 
 Every draw passed, with no marker outside the rules that stock blocks break too (between
-59,911 and 61,738 such markers a draw, in 14 or 15 rules, which sign-off does not judge).
-217 of the 490 windows were checked and 273 were not. Seeds 1 and 2 ran beside the sign-off
-runs and took 52 minutes each, seeds 3 and 4 ran side by side with nothing else and took 21.
-The new windows fell from 98 to 55, 24, 22 and 18, so the draws return more and more the
+59,911 and 62,834 such markers a draw, in 14 or 15 rules, which sign-off does not judge).
+240 of the 490 windows were checked and 250 were not. Seeds 1 and 2 ran beside the sign-off
+runs and took 52 minutes each, seeds 3 to 6 ran two at a time with nothing else and took 21.
+The new windows fell from 98 to 55, 24, 22, 18, 13 and 10, so the draws return more and more the
 same windows. The windows never drawn lie over the SRAM bodies, whose cells the GDS leaves
 empty, and in the routing band above the macros, both of which hold little signal wire, as
 the map shows (``#`` checked, ``.`` not; north up, west left, one character a window).
 Release 1.1's layout had 253 windows checked by eight draws (run drc-01); release 1.2's
-remaining 273 windows were not checked.
+remaining 250 windows were not checked.
 
 .. code-block:: text
 
-   .#.......#...........#######.......#.............
-   .....#.#.##.....#..#########....##.##.#.##...#...
-   .#..#...........##.###########....###...##.......
-   .#..............###############....##...#........
-   ##.............#########.#######........#..#....#
-   ....#.....#...###.#######.######....#.......#....
-   #..#.#...##...#################....##...##.#.....
-   ###.##...##...####.######.###.#...#.#...#....#...
-   #...##...##...####...#########.....##...##....##.
-   #...##...##...###########.####..#.###...##.#.##..
+   .#.......#...........########......#.............
+   .....#.#.##.....#..##########...##.##.#.##...###.
+   .#..##...##.....##.###########....###...##...#...
+   .#.........#....###############....##...#........
+   ##.....#.......#########.#######........#..#.#..#
+   ...##.....#...##################....#.......#....
+   #..###...##...#################....##...##.#.....
+   ###.##...##...####.##########.#...###...#....#...
+   ##.###...##...#####..#########.....###..##....##.
+   ##..##.#.##...###########.####..#.###...##.#.##..
