@@ -279,3 +279,33 @@ Every figure that rests on the SRAMs' typical-only Liberty is an estimate.
      - 0 (240 of 490 windows)
      - n/a
      - n/a
+   * - `final-08 <final-08.rst>`_
+     - ba11c80
+     - whole sign-off of release 1.2 rebuilt from another clean clone (PASS; netlist, routed DEF, figures and views equal to final-07's)
+     - +66.0 (func SS, extracted)
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 62,237
+     - 9,390
+   * - `release-1.2 <release-1.2.rst>`_
+     - ba11c80
+     - whole sign-off with the release bars on the final-08 build (PASS, lock, rebuilt, all 15 faults and record included)
+     - +66.0 (func SS, extracted)
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 62,237
+     - 9,390
+   * - `final-09 <final-09.rst>`_
+     - 775fd25
+     - release 1.1 rebuilt from its commit, whole sign-off (PASS, lock, rebuilt, 13 faults and record against release 1.1's figures included)
+     - +154.7 (func SS, extracted)
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 67,424
+     - 10,108
