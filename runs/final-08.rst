@@ -1,6 +1,6 @@
-======================================================================
+=======================================================================
 final-08: release 1.2, whole sign-off from a clean clone, rebuilt again
-======================================================================
+=======================================================================
 
 Run final-07's build of commit ba11c80 was lost with the machine that made it, before the
 release run could be made on it. Commit ba11c80 was therefore cloned again into an empty

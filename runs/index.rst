@@ -271,12 +271,12 @@ Every figure that rests on the SRAMs' typical-only Liberty is an estimate.
      - 9,390
    * - `drc-02 <drc-02.rst>`_
      - ba11c80
-     - DRC draws on release 1.2's layout: the sign-off's and seeds 1 to 6
+     - DRC draws on release 1.2's layout: the sign-off's and seeds 1 to 33
      - n/a
      - n/a
      - n/a
      - n/a
-     - 0 (240 of 490 windows)
+     - 0 (358 of 490 windows)
      - n/a
      - n/a
    * - `final-08 <final-08.rst>`_
