@@ -10,10 +10,11 @@ folder of its own, in the background of the other runs. Seeds 1 to 6 read the tr
 of run cells-03, whose routed DEF and GDS come from the same netlist and scripts and whose
 DEF has the same SHA-256 as final-07's; seeds 7 to 33 read run final-08's build, a rebuild
 of the release commit whose routed DEF again has that SHA-256, so every draw judged the
-same layout. The default draws of runs final-08 and release-1.2 gave the same 98 windows
-as final-07's. ``flow/drc_windows.py --map`` counts the distinct windows of all draws from
+same routed design. The default draws of runs final-08 and release-1.2 gave 98 windows each,
+none outside the 240 checked before. ``flow/drc_windows.py --map`` counts the distinct windows of all draws from
 their window files; the window files of seeds 1 to 6 were lost with their machine, so their
-240 windows are read back from the map that this record printed after seed 6 (the counter's
+240 windows are read back from the map that this record printed after seed 6, as committed
+in 6ee2029 (``git show 6ee2029:runs/drc-02.rst`` into a file, then the counter's
 ``--earlier`` option; given this record with one line of the map taken out, it stopped with
 ``9 map lines of 49 windows, where the die has 10 rows`` and exit code 1).
 
