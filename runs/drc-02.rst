@@ -11,12 +11,13 @@ of run cells-03, whose routed DEF and GDS come from the same netlist and scripts
 DEF has the same SHA-256 as final-07's; seeds 7 to 33 read run final-08's build, a rebuild
 of the release commit whose routed DEF again has that SHA-256, so every draw judged the
 same routed design. The default draws of runs final-08 and release-1.2 gave 98 windows each,
-none outside the 240 checked before. ``flow/drc_windows.py --map`` counts the distinct windows of all draws from
-their window files; the window files of seeds 1 to 6 were lost with their machine, so their
-240 windows are read back from the map that this record printed after seed 6, as committed
-in 6ee2029 (``git show 6ee2029:runs/drc-02.rst`` into a file, then the counter's
-``--earlier`` option; given this record with one line of the map taken out, it stopped with
-``9 map lines of 49 windows, where the die has 10 rows`` and exit code 1).
+none outside the 240 checked before. ``flow/drc_windows.py --map`` counts the distinct
+windows of all draws from their window files; the window files of seeds 1 to 6 were lost
+with their machine, so their 240 windows are read back from the map that this record printed
+after seed 6, as committed in 6ee2029 (``git show 6ee2029:runs/drc-02.rst`` into a file,
+then the counter's ``--earlier`` option; given this record with one line of the map taken
+out, it stopped with ``9 map lines of 49 windows, where the die has 10 rows`` and exit code
+1).
 
 .. list-table::
    :header-rows: 1
@@ -204,8 +205,9 @@ runs and took 52 minutes each, seeds 3 to 6 ran two at a time with nothing else 
 on the machine of run final-08 the draws took 13 to 21 minutes, four at a time. The new
 windows fell from 98 to 55 and 24 for the first seeds and to between 1 and 10 for seeds 7 to
 33, so the draws return more and more the same windows; at that rate the last 132 windows
-would take far more draws than this release had time for, and some may never be drawn. The map shows the windows checked (``#``) and not
-(``.``), north up, west left, one character a window:
+would take far more draws than this release had time for, and some may never be drawn. The
+map shows the windows checked (``#``) and not (``.``), north up, west left, one character a
+window:
 
 .. code-block:: text
 
@@ -242,9 +244,9 @@ The windows that were never drawn hold little signal wire: a median of 102 um be
 SRAMs and of 80 um over them, against 1,377 um in the windows that were checked beside the
 SRAMs. Over half of them (67) lie at least half over an SRAM body, where the GDS holds only
 the SRAMs' pins and the routing above them, since the kit has no layout for the SRAMs; the
-other 65 lie beside the SRAMs. The draws thus appear to favour windows with more signal wire;
-that is what the counts show, not what sign-off's help states, and windows with no signal
-wire at all were drawn too, so wire is not the draw's only weight. The 132 windows were not
-checked by the deck, and sign-off offers no way to choose windows, so they stay unchecked
-and are listed as such in the README. Release 1.1's layout had 253 windows checked by eight
-draws (run drc-01).
+other 65 lie beside the SRAMs. The draws thus appear to favour windows with more signal
+wire; that is what the counts show, not what sign-off's help states, and windows with no
+signal wire at all were drawn too, so wire is not the draw's only weight. The 132 windows
+were not checked by the deck, and sign-off offers no way to choose windows, so they stay
+unchecked and are listed as such in the README. Release 1.1's layout had 253 windows checked
+by eight draws (run drc-01).
