@@ -12,6 +12,7 @@
     "rtl/wpm_line_buffer.v",
     "rtl/wpm_pull_sched.v",
     "rtl/wpm_completion.v",
+    "rtl/wpm_revision_bit.v",
     "rtl/wpm_regs.v",
     "rtl/wpm_top.v"
   ],

@@ -1,4 +1,7 @@
-module wpm_regs (
+module wpm_regs #(
+  parameter [7:0] REVISION = 8'h01,
+  parameter       STATUS_ERROR_SUMMARY = 0
+) (
   input  wire        clk,
   input  wire        core_reset,
   input  wire        handshake_reset,
@@ -41,7 +44,21 @@ module wpm_regs (
   input  wire [5:0]  completion_count
 );
 
-  localparam [31:0] ID_VALUE = 32'h5750_4D01;
+  localparam [23:0] ID_VALUE = 24'h5750_4D;
+
+  // revision, one kept tie cell a bit, so that a metal change can set it
+  wire [7:0] revision;
+
+  genvar bit_index;
+  generate
+    for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1) begin : g_revision
+      wpm_revision_bit #(
+        .VALUE (REVISION[bit_index])
+      ) u_bit (
+        .value (revision[bit_index])
+      );
+    end
+  endgenerate
 
   // reg_clk side
   reg         request;
@@ -349,14 +366,16 @@ module wpm_regs (
   end
 
   // read data, held for the register clock side
+  wire error_summary = (STATUS_ERROR_SUMMARY != 0) & (err_log_valid | timeout_log_valid);
+
   reg [31:0] read_value;
 
   always @(*) begin
     case (addr_q)
-      12'h000: read_value = ID_VALUE;
+      12'h000: read_value = {ID_VALUE, revision};
       12'h004: read_value = {31'd0, ctrl_enable};
       12'h008: read_value = {8'd0, timeout_period};
-      12'h00C: read_value = {10'd0, completion_count, 2'd0, table_count, 7'd0, ctrl_enable};
+      12'h00C: read_value = {10'd0, completion_count, 2'd0, table_count, 6'd0, error_summary, ctrl_enable};
       12'h010: read_value = {err_log_valid, err_log_overflow, err_log_cause, err_log_lane, err_log_opcode, 11'd0, err_log_cqid};
       12'h014: read_value = {err_count[31:8], err_count_low};
       12'h018: read_value = {timeout_log_valid, timeout_log_overflow, timeout_log_allocated, 20'd0, timeout_log_index};

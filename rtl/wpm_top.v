@@ -1,5 +1,7 @@
 module wpm_top #(
-  parameter ENTRIES = 384
+  parameter       ENTRIES = 384,
+  parameter [7:0] REVISION = 8'h01,
+  parameter       STATUS_ERROR_SUMMARY = 0
 ) (
   input  wire         clk,
   input  wire         rst_n,
@@ -165,7 +167,10 @@ module wpm_top #(
   wire                beat_issued;
   wire                cmp_sent;
 
-  wpm_regs u_regs (
+  wpm_regs #(
+    .REVISION             (REVISION),
+    .STATUS_ERROR_SUMMARY (STATUS_ERROR_SUMMARY)
+  ) u_regs (
     .clk               (clk),
     .core_reset        (core_reset),
     .handshake_reset   (handshake_reset),
