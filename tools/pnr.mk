@@ -16,7 +16,7 @@ PNR_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # the flow's run target pipes through tee, so keep the script's exit code
 PNR_RUN     = $(PNR_ORFS) SHELL='/bin/bash -o pipefail' run
 
-PNR_FLOORPLAN_FILES = $(addprefix flow/,outline.tcl floorplan.tcl line_buffer.tcl netlist_trace.tcl pins.tcl scan_swap.tcl pdn.tcl grid_check.tcl)
+PNR_FLOORPLAN_FILES = $(addprefix flow/,outline.tcl floorplan.tcl spares.tcl line_buffer.tcl netlist_trace.tcl pins.tcl scan_swap.tcl pdn.tcl grid_check.tcl)
 PNR_PLACE_FILES     = $(addprefix flow/,scan_stitch.tcl region_buffers.tcl line_buffer.tcl netlist_trace.tcl grid_check.tcl place_finish.tcl check_constraints.tcl) tools/pnr_repair.tcl tools/pnr_layers.tcl
 PNR_CTS_FILES       = $(addprefix flow/,cts.tcl cts_finish.tcl scan_restitch.tcl netlist_trace.tcl) tools/pnr_repair.tcl tools/pnr_layers.tcl
 PNR_GRT_FILES       = flow/global_route.tcl tools/pnr_layers.tcl

@@ -33,6 +33,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Each revision bit keeps its own tie cell, named after its instance, so that a metal change can set it.
+set_keep_hierarchy -ports wpm_revision_bit
+
 # design
 if {$entries ne ""} {
     read_rtl -top wpm_top -parameter ENTRIES=$entries $rtl_files
@@ -51,7 +54,7 @@ report_cell_usage -flat > $out_dir/cells.txt
 report_design_area > $out_dir/area.txt
 report_checks -path_count 20 -group_path_count 20 -digits 1 > $out_dir/paths.txt
 report_self_check > $out_dir/self_check.txt
-write_netlist $out_dir/wpm_top.v
+write_netlist -flat -paths $out_dir/wpm_top.v
 write_reference -findings $out_dir/reference_findings.txt $out_dir/reference.v
 
 # cell count
