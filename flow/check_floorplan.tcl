@@ -282,7 +282,7 @@ if { $placed } {
   }
   set scan_registers 0
   foreach inst [$block getInsts] {
-    if { [$inst findITerm SI] ne "NULL" } {
+    if { [$inst findITerm SI] ne "NULL" && ![is_spare $inst] } {
       incr scan_registers
     }
   }

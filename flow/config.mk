@@ -32,6 +32,7 @@ export IO_CONSTRAINTS      = $(DESIGN_DIR)/pins.tcl
 export PRE_MACRO_PLACE_TCL = $(DESIGN_DIR)/scan_swap.tcl
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 9
+export POST_TAPCELL_TCL    = $(DESIGN_DIR)/spares.tcl
 export PDN_TCL             = $(DESIGN_DIR)/pdn.tcl
 export POST_PDN_TCL        = $(DESIGN_DIR)/grid_check.tcl
 

@@ -75,3 +75,8 @@ proc data_sources { iterm } {
   }
   return [lsort -unique $sources]
 }
+
+# Spare cells of the islands, which no chain, repair or count of the function takes.
+proc is_spare { inst } {
+  return [string match spare_* [$inst getName]]
+}

@@ -65,3 +65,16 @@ set core_area [expr { double($width - 2 * $margin) * ($height - 2 * $margin) / (
 utl::info FLW 911 [format "Die %s um, core %s um: cells with scan %.0f um2, macros %.0f um2, %d rows of %d sites, %.1f%% utilization." \
   $::env(DIE_AREA) $::env(CORE_AREA) $cell_area $macro_area $rows [expr { ($width - 2 * $margin) / $site_width }] \
   [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]]
+
+# The revision bits' kept tie cells and buffers stay as synthesis wrote them, out of
+# tie fanout repair and buffer removal, so that each bit keeps its own tie cell.
+set revision_cells 0
+foreach inst [$block getInsts] {
+  if { [string match {u_regs.g_revision\[*\].u_bit.*} [string map {\\ {}} [$inst getName]]] } {
+    $inst setDoNotTouch 1
+    incr revision_cells
+  }
+}
+if { $revision_cells != 16 } {
+  utl::error FLW 914 "Found $revision_cells revision cells, where each of the 8 bits has a tie cell and a buffer."
+}

@@ -89,7 +89,7 @@ set domains [dict create]
 set leaf_of [dict create]
 foreach inst [$block getInsts] {
   set si [$inst findITerm SI]
-  if { $si eq "NULL" || ![[$inst getMaster] isSequential] } {
+  if { $si eq "NULL" || ![[$inst getMaster] isSequential] || [is_spare $inst] } {
     continue
   }
   dict lappend domains [clock_port [$inst findITerm CLK]] $inst

@@ -47,7 +47,7 @@ proc sweep { inst } {
 set domains [dict create]
 foreach inst [$block getInsts] {
   set si [$inst findITerm SI]
-  if { $si eq "NULL" || ![[$inst getMaster] isSequential] } {
+  if { $si eq "NULL" || ![[$inst getMaster] isSequential] || [is_spare $inst] } {
     continue
   }
   set port [clock_port [$inst findITerm CLK]]

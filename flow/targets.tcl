@@ -148,6 +148,7 @@ if { [llength $cells] > 0 } {
 # Layout names the cells that it adds by their purpose, so they are counted by name. The rest came from
 # synthesis, less the buffers that layout removed and the gates that repair rebuilt.
 set classes {
+  spares {spare_*}
   hold {hold*}
   clock_tree {clkbuf* clkload* clkinv* cts*}
   ports {input* output*}
@@ -174,7 +175,7 @@ foreach inst $cells {
     }
   }
   dict incr counts $class
-  if { [[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]] } {
+  if { [[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]] && $class ne "spares" } {
     incr flops
   }
 }
@@ -189,6 +190,8 @@ if { $synthesized eq "" } {
   puts [format "Layout added: repair buffers %d, rebuilt gates %d, port buffers %d, hold buffers %d, clock tree %d; taps %d (not counted)." \
     [dict get $counts repair] [dict get $counts rebuilt] [dict get $counts ports] [dict get $counts hold] \
     [dict get $counts clock_tree] $taps]
+  puts [format "Placed %d cells: the function %d and the spare islands %d (%.2f%%)." $placed \
+    [expr { $placed - [dict get $counts spares] }] [dict get $counts spares] [expr { 100.0 * [dict get $counts spares] / max(1, $placed) }]]
   target placed_cells $placed 50000 [expr { $placed <= 50000 }]
 
   # R9 before the tree: about 0.056 tree buffers a flop, and hold buffers for the SRAM inputs (3,400 to
