@@ -279,3 +279,18 @@ pnr-clock-report-%: $(PNR_DIR)/%.odb flow/clock_report.tcl
 	    SPEF_FILE=$(if $(filter final,$*),$(abspath $(PNR_DIR))/final.spef) > $(PNR_DIR)/clock_report_$*_$$corner.log 2>&1 || exit 1; \
 	  grep '^CLOCK' $(PNR_DIR)/clock_report_$*_$$corner.log; \
 	done
+
+# worst setup path to each of the worst endpoints of core_clk, functional mode at the slow corner on
+# the routed layout with its extraction; PNR_PATHS_DETAIL names ranks or endpoint pins to print in full
+PNR_PATHS_COUNT  ?= 500
+PNR_PATHS_DETAIL ?=
+.PHONY: pnr-setup-paths
+pnr-setup-paths: flow/setup_paths.tcl $(PNR_SDC)
+	@test -f $(PNR_DIR)/final.odb || { echo "no final database in $(PNR_DIR)"; exit 1; }
+	$(PNR_RUN) RUN_SCRIPT=$(abspath flow/setup_paths.tcl) RUN_LOG_NAME_STEM=setup_paths \
+	  ODB_FILE=$(abspath $(PNR_DIR))/final.odb SPEF_FILE=$(abspath $(PNR_DIR))/final.spef \
+	  SDC_FILE=$(abspath $(PNR_SDC)) PATHS_LIB_FILES='$(PNR_CLOCK_LIBS_slow)' \
+	  PATHS_COUNT='$(PNR_PATHS_COUNT)' PATHS_DETAIL='$(PNR_PATHS_DETAIL)' \
+	  PATHS_FILE=$(abspath $(PNR_DIR))/setup_paths.txt > $(PNR_DIR)/setup_paths.log 2>&1 \
+	  || { rm -f $(PNR_DIR)/setup_paths.txt; tail -20 $(PNR_DIR)/setup_paths.log; exit 1; }
+	@grep '^PATHS' $(PNR_DIR)/setup_paths.log
