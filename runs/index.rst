@@ -309,3 +309,13 @@ Every figure that rests on the SRAMs' typical-only Liberty is an estimate.
      - 0
      - 67,424
      - 10,108
+   * - `setup-01 <setup-01.rst>`_
+     - 775fd25, ba11c80 (layouts), 291378d (scripts)
+     - setup paths of releases 1.1 and 1.2 grouped by unit and class, causes of the loss
+     - +132.6 / +55.9 (func SS, router's extraction)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 67,424 / 62,237
+     - n/a
