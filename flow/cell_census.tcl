@@ -64,6 +64,7 @@ foreach inst [$block getInsts] {
 # Layout names its cells by purpose. The SRAM clock leaves are named after their macro and count as
 # clock tree here, where the target check counts them as synthesized.
 set origins {
+  spares {spare_*}
   hold {hold*}
   clock_tree {clkbuf* clkload* clkinv* cts* *_clock_buffer}
   ports {input* output*}

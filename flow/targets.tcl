@@ -190,9 +190,11 @@ if { $synthesized eq "" } {
   puts [format "Layout added: repair buffers %d, rebuilt gates %d, port buffers %d, hold buffers %d, clock tree %d; taps %d (not counted)." \
     [dict get $counts repair] [dict get $counts rebuilt] [dict get $counts ports] [dict get $counts hold] \
     [dict get $counts clock_tree] $taps]
-  puts [format "Placed %d cells: the function %d and the spare islands %d (%.2f%%)." $placed \
-    [expr { $placed - [dict get $counts spares] }] [dict get $counts spares] [expr { 100.0 * [dict get $counts spares] / max(1, $placed) }]]
+  set spares [dict get $counts spares]
+  set spare_share [expr { 100.0 * $spares / max(1, $placed) }]
+  puts [format "Layout placed %d cells: the function %d and the spare islands %d." $placed [expr { $placed - $spares }] $spares]
   target placed_cells $placed 50000 [expr { $placed <= 50000 }]
+  target spare_share_pct [format %.2f $spare_share] 0.5..2 [expr { $spare_share >= 0.5 && $spare_share <= 2.0 }]
 
   # R9 before the tree: about 0.056 tree buffers a flop, and hold buffers for the SRAM inputs (3,400 to
   # 6,300) and scan shift (0.276 a flop), less those that placement already inserted.
@@ -205,6 +207,54 @@ if { $synthesized eq "" } {
     set high [expr { $placed + $tree + $hold_high }]
     target projected_placed_cells $low..$high 50000 [expr { $high <= 50000 }]
   }
+}
+
+# spare islands and the farthest register from them
+set island_sums [dict create]
+foreach inst $cells {
+  if { [regexp {^spare_([a-z]+[0-9]*_[0-9]+)_} [$inst getName] -> island] } {
+    set box [$inst getBBox]
+    dict lappend island_sums $island [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  }
+}
+set island_points {}
+dict for {island points} $island_sums {
+  set x 0
+  set y 0
+  foreach {px py} $points {
+    incr x $px
+    incr y $py
+  }
+  lappend island_points [expr { $x / ([llength $points] / 2) }] [expr { $y / ([llength $points] / 2) }]
+}
+if { [llength $island_points] == 0 } {
+  unread "$::env(ODB_FILE) holds no spare islands"
+} else {
+  set farthest 0
+  set farthest_register ""
+  foreach inst $cells {
+    set master [$inst getMaster]
+    if { ![$master isSequential] || [string match ICG* [$master getName]] || [string match spare_* [$inst getName]] } {
+      continue
+    }
+    set box [$inst getBBox]
+    set rx [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set ry [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    set nearest ""
+    foreach {ix iy} $island_points {
+      set distance [expr { abs($rx - $ix) + abs($ry - $iy) }]
+      if { $nearest eq "" || $distance < $nearest } {
+        set nearest $distance
+      }
+    }
+    if { $nearest > $farthest } {
+      set farthest $nearest
+      set farthest_register [$inst getName]
+    }
+  }
+  puts [format "FIGURE spare_islands %d" [dict size $island_sums]]
+  puts [format "FIGURE spare_farthest_register_um %.1f (%s, Manhattan to the island's centre)" \
+    [expr { double($farthest) / $dbu }] $farthest_register]
 }
 
 # clock skew and insertion delay at the port registers
