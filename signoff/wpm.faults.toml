@@ -56,13 +56,16 @@ needs = ["build/pnr/final.def"]
 [[fault]]
 patch = "tests/faults/bumps_west_half.patch"
 fails = "ir"
-release = true
 
 [[fault]]
 name = "signal_wire_on_m8"
 build = "python3 tests/faults/wire_on_m8.py build/pnr/final.def"
 fails = "routing"
-release = true
+
+[[fault]]
+name = "spare_input_untied"
+build = "python3 tests/faults/spare_input_untied.py build/pnr/final.def"
+fails = "structure"
 
 [[fault]]
 name = "scan_chain_broken"
