@@ -65,6 +65,12 @@ export POST_CTS_TCL           = $(DESIGN_DIR)/cts_finish.tcl
 # the block alone, and the block keeps the +10.9 ps at FF of run final-02.
 export HOLD_SLACK_MARGIN = 13
 
+# Every repair aims at 110 ps of setup slack. Without an aim, the repair after
+# the tree stops once slack is positive and sizes the rest down for area, which
+# left the routed layout of release 1.2 some 57 ps slower on paths whose logic
+# had not changed (run setup-01). A late metal-only fix needs that margin.
+export SETUP_SLACK_MARGIN = 110
+
 # routing
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route.tcl
 

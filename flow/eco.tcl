@@ -54,6 +54,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_design
 repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_cell_moves
+
+# Sign-off read 8.6 ps of hold at FF from wr_valid to wr_ready where this stage
+# had left 13 ps, so the last hold repair keeps 17 ps.
+set ::env(HOLD_SLACK_MARGIN) 17
 repair_timing_helper -hold
 
 # new and resized cells are legalized around the others, which stay locked
