@@ -310,7 +310,7 @@ Every figure that rests on the SRAMs' typical-only Liberty is an estimate.
      - 67,424
      - 10,108
    * - `setup-01 <setup-01.rst>`_
-     - 775fd25, ba11c80 (layouts), 291378d (scripts)
+     - 775fd25, ba11c80 (layouts), 8119806 (scripts)
      - setup paths of releases 1.1 and 1.2 grouped by unit and class, causes of the loss
      - +132.6 / +55.9 (func SS, router's extraction)
      - 0
@@ -318,4 +318,14 @@ Every figure that rests on the SRAMs' typical-only Liberty is an estimate.
      - n/a
      - n/a
      - 67,424 / 62,237
+     - n/a
+   * - `setup-02 <setup-02.rst>`_
+     - 3e6f181 (S0), 37c9d41 (D)
+     - four layouts with spare islands: per entry repeat and ready (A, dropped), repairs aiming at 110 ps (B), and a 17 ps last hold repair (D)
+     - +52.9 (S0) to +156.5 (A); +141.7 (D), func SS, extracted
+     - 0
+     - +8.6 (B) to +13.0 (D)
+     - 0
+     - not drawn
+     - 63,943 (S0) to 66,931 (A); 64,315 (D)
      - n/a
