@@ -113,3 +113,25 @@ The Cover column names the testbench runs (workload, latency, opcodes, errors, t
      - medium
      - A report must reach the block before the next request on its index completes, which the coherence engine guarantees. The bound is part of the specification and the integration notes.
      - Message model (fault_report_lag), model_late_report_after_reuse.case
+
+Release 1.3 adds the items below, each with the run, check or fault that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 30 34
+
+   * - Item
+     - Fix
+     - Cover
+   * - The repair after the clock tree stopped at positive slack and sized the other paths down for area, which cost release 1.2 some 57 ps of setup on paths whose logic had not changed (run setup-01).
+     - Every repair aims at 110 ps of setup slack, and the last hold repair keeps 17 ps.
+     - Sign-off's slack check in runs setup-02 (trials) and final-10
+   * - A late fix needs spare cells in the base layers, with no input floating.
+     - 39 fixed islands of 17 cells, every input tied low through the kit's tie cells.
+     - Sign-off's structure check, fault spare_input_untied, target check's spare count and farthest register (final-10)
+   * - The revision must change in metal alone, while the testbench still reads 0x5750_4D01.
+     - A kept tie cell and a partner of the other level for each revision bit.
+     - Testbench runs on the RTL and both netlists, rehearsal eco-01 (equivalence with the RTL at revision 0x02)
+   * - Spare flops must not join a scan chain or confuse the chain checks.
+     - Scan stitching, restitching and the floorplan check pass over ``spare_*`` cells.
+     - Scan shift of the routed netlist (SCAN PASS) and the floorplan check in final-10

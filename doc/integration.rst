@@ -404,6 +404,21 @@ The accelerator places two instances, one for each x16 CXL port, and each must r
 * Edge pins. The register port's 81 pins (M4) leave the west edge and the 33 scan pins (M4) the east edge. At the 500 um pitch they share the 11.3 um gap between the two instances, so the chip must turn them onto its vertical layers there, or place the instances at the 600 um pitch.
 * Supply. Each instance takes its bumps as listed in flow/bumps.csv, 20 of them, and the chip's share of the drop adds to the block's own 3% (see IR report).
 
+Revision and metal-only changes
+===============================
+
+The ID register reads 0x5750_4D01, whose low byte is the revision, 0x01 in release 1.3.
+Each revision bit is driven by a buffer whose input connects to one cell of a TIEHI and TIELO pair in the register column, so a metal-only revision of the block can set any revision without a change to the base layers.
+Software should read the revision to tell metal revisions apart, since the block identifier in bits 31 to 8 never changes.
+
+The base layers also hold 39 islands of spare cells (see the specification, Spare cells) for a late fix in metal.
+Such a fix runs as a stage of the flow on the released routed database (``make eco-rehearsal`` runs the rehearsal of run eco-01), moves and adds no cell, keeps the pins and the outline, and changes only M1 to M7 and their vias.
+It is signed off in a configuration of its own (signoff/wpm-eco.toml) whose frozen start is the released DEF.
+After such a change the chip receives a new GDS, netlist, SPEF and Liberty, while the LEF stays the same, since the abstract blocks M1 to M7 whole and the pins do not move.
+The released layout keeps revision 0x01, and the rehearsal's revision 0x02 is not released.
+
+Release 1.3 is a base-layer release: its pins keep their edges and ranges but not their positions within them, so the LEF of release 1.2 does not fit it, and the chip's routes to the block must be redone from the new LEF.
+
 Scan
 ====
 

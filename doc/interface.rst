@@ -524,7 +524,7 @@ A core reset sets the reset values below, and a register reset changes none of t
      - ID
      - read only
      - 0x5750_4D01
-     - Block identifier
+     - [31:8] block identifier 0x5750_4D, [7:0] revision, 0x01 in this release. The revision changes only with the layout's metal (see the integration notes, Revision and metal-only changes).
    * - 0x004
      - CTRL
      - write 1 to set

@@ -357,6 +357,8 @@ Register map
 ============
 
 The register port carries 32-bit registers at byte addresses 0x000 to 0x02C: the identifier, CTRL (enable), TIMEOUT, STATUS, the error and timeout logs and six counters (errors, timeouts, lines, beats, completions and drained responses).
+The identifier's low byte is the revision, 0x01 in release 1.3, which only the metal layers set (see Spare cells).
+The parameter ``STATUS_ERROR_SUMMARY`` of ``wpm_top`` makes STATUS bit 1 the OR of the two logs' valid bits. It is 0 in every release, and only the rehearsal of a metal-only ECO sets it (run eco-01).
 Every register but the handshake itself lies in the core domain.
 The interface specification gives each register's address, fields, access and reset value, and the handshake.
 
@@ -440,6 +442,7 @@ Clock distribution
 The tree builder makes one tree from the pin, with a BUFx24 root and BUFx12 buffers on M4 and above, and its skew is bounded to 30 ps, which keeps the port registers within sign-off's 30 ps of the mean.
 Every clock gate clocks registers of one region of the floorplan only (see Scan and clock gating), so the trunk feeds each region's gates and leaves, and no gated net crosses the strip.
 ``reg_clk`` enters on the west edge and has a small tree of its own in the register column.
+The 39 spare flops (see Spare cells) hang on the ungated root and are balanced with the rest.
 
 .. list-table::
    :header-rows: 1
@@ -481,7 +484,7 @@ Scan and clock gating
 
 Full scan uses SDFH flops, which are swapped in after the floorplan and stitched into 16 chains.
 Chains 0 to 14 hold the ``core_clk`` flops and chain 15 the ``reg_clk`` flops, each chain lies in one clock domain, and no chain ends on the first stage of a synchronizer.
-The core flops are spread evenly over chains 0 to 14.
+The core flops are spread evenly over chains 0 to 14, and the spare flops are in no chain.
 A first stitching by location after global placement gives the placer the chains' nets.
 Once the clock tree stands, the chains are stitched again by leaf: the leaves are taken from south to north, each chain takes an equal share of the flops, runs west through the southern half of its leaves and back east through the northern half, and visits each leaf once.
 A hop within a leaf then sees no skew, and only hops between leaves need hold delay.
@@ -582,6 +585,86 @@ Pins on the north and south edges use M5, and pins on the west and east edges us
      - ``scan_en``, ``scan_in``, ``scan_out``
      - 33
 
+Spare cells
+===========
+
+The base layers hold 39 islands of spare cells, so that a late fix can be made in metal alone.
+Each island can build a small function from its own cells: a register field or a counter bit in the register block, a control term in the scheduler or the completion, or a read-out of the tracker.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Cell
+     - Count
+     - Use
+   * - NAND2x1, NOR2x1
+     - 3, 3
+     - decodes, enables and the terms of a control equation
+   * - INVx1
+     - 2
+     - polarity, and NAND or NOR into AND or OR
+   * - AOI22x1, OAI22x1
+     - 1, 1
+     - an and-or term, or a two-way mux in front of a flop
+   * - XOR2x1
+     - 1
+     - a counter bit or a compare
+   * - BUFx2
+     - 1
+     - a long ECO wire or a fanout split
+   * - SDFHx1
+     - 1
+     - a register bit, with its hold loop through the AOI22
+   * - TIEHIx1, TIELOx1
+     - 1, 1
+     - constants for the fix
+   * - TIELOx1
+     - 2
+     - hold the other spare inputs, 16 at most each
+
+An island is 17 cells in about 6.2 um of one row.
+There is no spare clock gate, since the block's 39 gates are its own and each serves one region (see Scan and clock gating), so a fix that needs an enabled register builds the enable as a mux in front of a spare flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Region
+     - Islands
+     - Place
+   * - Register column
+     - 3
+     - the middle of the column, at one sixth, one half and five sixths of the core's height
+   * - Slice channels
+     - 15
+     - three in each of the five channels, at the same heights
+   * - Control region
+     - 21
+     - seven columns about 28 um apart, at the same heights
+
+flow/spares.tcl places the islands after the well taps and before the power grid and global placement, so they stand in the rows before any logic does.
+They are fixed (FIXED in the DEF), and every spare cell but the flops is marked dont_touch, so no repair, resizing or buffer removal touches them.
+Every spare input is tied low through the island's own TIELO cells, and every spare output is left unconnected.
+The spare flop's D, SI and SE are tied low, and its clock is on the root of ``core_clk``, so the tree builder balances it with the block's registers.
+An ECO that uses a spare flop then routes only its data, and finds its clock arrival already within the tree's spread, where a tied clock would need a new wire from a leaf and change that leaf's skew.
+The 39 spare flops cost 39 sinks of the 12,650 on the tree, and they are in no scan chain.
+
+The spares are inserted by the layout and not written in the RTL.
+They serve no function, so the RTL, the testbench and the equivalence keep to the function, and sign-off's equivalence, rtl and structure checks pass with the spares in the final netlist and need no entry (run setup-02, trial S0): each spare input is driven by a tie and no spare output is read.
+The target check and the cell census count the spares on a line of their own (``spare_*``).
+On the layout of release 1.3 they are 671 of 64,315 placed cells, 1.04%, with the eight revision partners below (run final-10).
+
+The farthest register from the centre of its nearest island is 29.7 um away, measured along x and y (``u_sched.slot_index[54]``, run final-10).
+An ECO wire from there runs about 30 to 60 um on M2 to M7.
+At the platform's average signal wire of 32 ohm and 0.17 fF a micron, 60 um is 1.9 kOhm and 10 fF, about 10 ps of wire delay, which the setup margin of +141.7 ps at SS covers many times over.
+The rehearsal of a metal-only ECO on this layout measured the paths that it touched (run eco-01).
+
+The revision byte of the ID register (see the interface specification, Registers) comes from eight tie pairs in the row above the register column's middle island.
+``wpm_revision_bit`` keeps its boundary through synthesis, so each bit gets a tie cell of its own, which drives a buffer into the read mux.
+The tie fanout repair and buffer removal of the floorplan step leave these cells alone, and flow/spares.tcl places a tie of the other level beside each (``spare_revision_0`` to ``spare_revision_7``).
+A metal change moves a buffer's input from its tie to the partner, which sets that bit of the revision.
+
 Placed cell count
 =================
 
@@ -662,6 +745,10 @@ Run cells-02 splits these gates by function, and the read outs, the next state a
 Of the 11,604 inverters, about 5,000 follow a flop's QN output (SDFH has no Q), and most of the rest follow gates whose inverting form the kit has only in the sizes below x1 that the platform bars.
 The plan's 50,000 assumed 40,000 to 43,000 synthesized cells for 12,400 registers, 2.2 to 2.5 further cells a register, where the RTL needs 3.4, and some 7,000 to 10,000 cells from layout, where the layout adds 5,900.
 The function therefore needs about 56,000 cells before layout and about 62,000 placed, and 62,000 replaces the plan's 50,000 as the expected count.
+
+Release 1.3 keeps this RTL but for the revision's eight tie cells and buffers (56,341 synthesized cells).
+Its layout places 64,315 cells: the function takes 63,644 and the spare islands 671, counted apart (see Spare cells; run final-10).
+The function's 1,407 cells over release 1.2 are mostly hold buffers (1,924 against 1,106), of which the last hold repair's 17 ps margin adds about 490, and the repairs' 110 ps setup aim costs no cells that the trials could tell apart (run setup-02).
 Runs cells-01 and cells-03 record each attempt to build it in fewer cells, and the tracker alone, at 37,406 placed cells, is three quarters of the planned 50,000.
 
 Power grid and bumps
