@@ -5,7 +5,7 @@ BUILD := build
 
 include tools/tools.mk
 
-.PHONY: help model bench mutants early ci signoff cell-functions
+.PHONY: help model bench mutants early ci signoff cell-functions eco eco-rtl
 
 help:
 	@echo "make bench            testbench runs and coverage as sign-off makes them"
@@ -21,6 +21,7 @@ help:
 	@echo "make final            clock tree, routing, ECO and GDS"
 	@echo "make views            hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC"
 	@echo "make signoff          full rebuild, sign-off and the project's own checks"
+	@echo "make eco              the metal-only ECO of eco/parameters on the final layout, with its RTL and netlist"
 
 model:
 	$(MAKE) -C model
@@ -50,3 +51,13 @@ signoff: synth final views
 	$(MAKE) scan-final
 	signoff run signoff/wpm.toml --out $(BUILD)/signoff/wpm $(SIGNOFF_ARGS)
 	$(MAKE) xstate-final targets-final equivalence-final check-final check-final-bad
+
+# The metal-only ECO: its RTL is a copy of the sources with the top-level parameters of
+# eco/parameters, its netlist is synthesized from them, and its layout is a metal change of the
+# final database. signoff/wpm-eco.toml judges the three.
+eco: eco-rtl eco-synth eco-rehearsal
+
+eco-rtl: $(BUILD)/eco/design.json
+
+$(BUILD)/eco/design.json: design.json eco/parameters eco/design.py $(RTL_FILES)
+	python3 eco/design.py design.json --parameters eco/parameters --output $(BUILD)/eco
