@@ -24,14 +24,14 @@ PNR_FINAL_FILES     = $(addprefix flow/,final_report.tcl final_timing.tcl)
 PNR_ECO_FILES       = $(addprefix flow/,eco.tcl netlist_trace.tcl) tools/pnr_layers.tcl
 PNR_ECO_RESULTS     = $(PNR_DIR)/orfs/results/asap7/wpm/eco
 
-# copies of a variant's final views, $(1), beside the stage databases
+# copies of a variant's final views, $(1), beside the stage databases or in the folder $(2)
 define pnr_views
-	cp $(1)/6_final.odb $(PNR_DIR)/final.odb
-	cp $(1)/6_final.def $(PNR_DIR)/final.def
-	cp $(1)/6_final.gds $(PNR_DIR)/final.gds
-	cp $(1)/6_final.v $(PNR_DIR)/final.v
-	cp $(1)/6_final.spef $(PNR_DIR)/final.spef
-	cp $(1)/6_final.sdc $(PNR_DIR)/final.sdc
+	cp $(1)/6_final.odb $(or $(2),$(PNR_DIR))/final.odb
+	cp $(1)/6_final.def $(or $(2),$(PNR_DIR))/final.def
+	cp $(1)/6_final.gds $(or $(2),$(PNR_DIR))/final.gds
+	cp $(1)/6_final.v $(or $(2),$(PNR_DIR))/final.v
+	cp $(1)/6_final.spef $(or $(2),$(PNR_DIR))/final.spef
+	cp $(1)/6_final.sdc $(or $(2),$(PNR_DIR))/final.sdc
 endef
 
 # A stage's .hash file is rewritten only when the content of its inputs, $(1),
@@ -43,7 +43,7 @@ define pnr_stamp
 endef
 
 
-.PHONY: pnr-census pnr-check-final pnr-check-final-bad pnr-check-bad pnr-floorplan pnr-place pnr-cts pnr-grt pnr-route pnr-final pnr-eco pnr-final-picture pnr-check pnr-picture pnr-bumps pnr-ir pnr-force
+.PHONY: pnr-census pnr-check-final pnr-check-final-bad pnr-check-bad pnr-floorplan pnr-place pnr-cts pnr-grt pnr-route pnr-final pnr-eco pnr-rehearsal pnr-final-picture pnr-check pnr-picture pnr-bumps pnr-ir pnr-force
 pnr-force:
 
 # netlist and constraints into the flow's database
@@ -142,6 +142,39 @@ $(PNR_DIR)/eco.odb: $(PNR_DIR)/eco.hash
 	$(call pnr_views,$(PNR_ECO_RESULTS))
 
 pnr-eco: $(PNR_DIR)/eco.odb
+
+# The metal-only ECO of eco/parameters on the final layout, in a folder and flow
+# variant of its own, which leaves the final views alone. It is stamped on the
+# content of the final database, so that it reruns whenever that is rebuilt;
+# give make -o with $(PNR_DIR)/eco.odb to take the final views as they stand.
+PNR_REHEARSAL_DIR     ?= build/pnr_rehearsal
+PNR_REHEARSAL_ORFS     = $(PNR_ORFS) WORK_HOME=$(abspath $(PNR_REHEARSAL_DIR)/orfs) FLOW_VARIANT=rehearsal
+PNR_REHEARSAL_RESULTS  = $(PNR_REHEARSAL_DIR)/orfs/results/asap7/wpm/rehearsal
+PNR_REHEARSAL_LOGS     = $(PNR_REHEARSAL_DIR)/orfs/logs/asap7/wpm/rehearsal
+PNR_REHEARSAL_FILES    = flow/eco_metal.tcl eco/parameters tools/pnr_layers.tcl $(PNR_FINAL_FILES)
+PNR_REHEARSAL_REVISION = $(patsubst REVISION=%,%,$(filter REVISION=%,$(ECO_PARAMETERS)))
+PNR_REHEARSAL_SUMMARY  = $(patsubst STATUS_ERROR_SUMMARY=%,%,$(filter STATUS_ERROR_SUMMARY=%,$(ECO_PARAMETERS)))
+
+$(PNR_REHEARSAL_DIR)/rehearsal.hash: $(PNR_DIR)/eco.odb pnr-force
+	$(call pnr_stamp,$(PNR_DIR)/final.odb $(PNR_DIR)/final.sdc $(PNR_CONFIG) $(PNR_REHEARSAL_FILES))
+
+$(PNR_REHEARSAL_DIR)/final.odb: $(PNR_REHEARSAL_DIR)/rehearsal.hash
+	rm -rf $(PNR_REHEARSAL_DIR)/orfs
+	mkdir -p $(PNR_REHEARSAL_RESULTS)
+	date +%s > $(PNR_REHEARSAL_DIR)/started
+	$(PNR_RUN) WORK_HOME=$(abspath $(PNR_REHEARSAL_DIR)/orfs) FLOW_VARIANT=rehearsal \
+	  RUN_SCRIPT=$(abspath flow/eco_metal.tcl) RUN_LOG_NAME_STEM=6_0_eco_metal \
+	  ODB_FILE=$(abspath $(PNR_DIR))/final.odb SDC_FILE=$(abspath $(PNR_DIR))/final.sdc \
+	  ECO_REVISION="$(PNR_REHEARSAL_REVISION)" ECO_ERROR_SUMMARY="$(PNR_REHEARSAL_SUMMARY)"
+	$(PNR_REHEARSAL_ORFS) do-6_report do-gds
+	$(call pnr_views,$(PNR_REHEARSAL_RESULTS),$(PNR_REHEARSAL_DIR))
+	{ grep -E 'FLW-09(6[2589]|7[0-5])' $(PNR_REHEARSAL_LOGS)/6_0_eco_metal.log | sed 's/^\[INFO FLW-09[0-9]*\] //'; \
+	  for log in $(PNR_REHEARSAL_LOGS)/*.log; do sed -n "s|^Elapsed time: \([^[]*\).*|$$(basename $$log .log): \1|p" $$log; done; \
+	  echo "stage: $$(( $$(date +%s) - $$(cat $(PNR_REHEARSAL_DIR)/started) )) s from the final database to the views"; \
+	} > $(PNR_REHEARSAL_DIR)/changes.txt
+	cat $(PNR_REHEARSAL_DIR)/changes.txt
+
+pnr-rehearsal: $(PNR_REHEARSAL_DIR)/final.odb
 
 # floorplan and scan targets, on the floorplan and on the placed design
 pnr-check: $(PNR_DIR)/floorplan.odb $(PNR_DIR)/place.odb

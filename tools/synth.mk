@@ -33,8 +33,23 @@ $(SYNTH_DIR)/parameters: synth-parameters
 
 $(SYNTH_DIR)/wpm_top.v: tools/synth.tcl flow/constraints/wpm.sdc $(RTL_FILES) $(SYNTH_LIBS) $(SYNTH_DIR)/parameters
 	rm -rf $(SYNTH_DIR)/stages
-	gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_LIB_DIR) "$(ENTRIES)" $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_LIB_DIR) "$(if $(ENTRIES),ENTRIES=$(ENTRIES))" $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E "Warning|Error|FLOW-04[01]|PROOF-001" $(SYNTH_DIR)/synth.log || true
+
+# the ECO's netlist: the same sources and script, with the top-level parameters of eco/parameters
+ECO_SYNTH_DIR  := $(BUILD)/eco/syn
+ECO_PARAMETERS := $(strip $(if $(ENTRIES),ENTRIES=$(ENTRIES)) $(shell cat eco/parameters 2>/dev/null))
+
+.PHONY: synth-eco
+
+synth-eco: $(ECO_SYNTH_DIR)/wpm_top.v
+	@cat $(ECO_SYNTH_DIR)/cell_count.txt
+
+$(ECO_SYNTH_DIR)/wpm_top.v: tools/synth.tcl flow/constraints/wpm.sdc $(RTL_FILES) $(SYNTH_LIBS) eco/parameters
+	@mkdir -p $(@D)
+	rm -rf $(@D)/stages
+	gatesyn tools/synth.tcl $(@D) $(SYNTH_LIB_DIR) "$(ECO_PARAMETERS)" $(RTL_FILES) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
+	@grep -E "Warning|Error|FLOW-04[01]|PROOF-001" $(@D)/synth.log || true
 
 # equivalence of the netlist with the RTL
 # The checker refuses links and inputs in its own folder, so it runs in the real build folder and reads

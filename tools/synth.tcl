@@ -1,4 +1,4 @@
-lassign $argv out_dir lib_dir entries
+lassign $argv out_dir lib_dir parameters
 set rtl_files [lrange $argv 3 end]
 
 set_thread_count 4
@@ -37,11 +37,13 @@ set_design_rules -same_polarity
 set_keep_hierarchy -ports wpm_revision_bit
 
 # design
-if {$entries ne ""} {
-    read_rtl -top wpm_top -parameter ENTRIES=$entries $rtl_files
-} else {
-    read_rtl -top wpm_top $rtl_files
+set parameter_options {}
+set entries ""
+foreach parameter $parameters {
+    lappend parameter_options -parameter $parameter
+    regexp {^ENTRIES=(.*)$} $parameter -> entries
 }
+read_rtl -top wpm_top {*}$parameter_options $rtl_files
 read_sdc -read_dir /opt/signoff flow/constraints/wpm.sdc
 
 # The highest effort gave 1,335 fewer cells and over twice the routed setup slack on the frozen RTL
@@ -66,6 +68,11 @@ set slvt [llength [get_cells -filter {ref_name =~ *_ASAP7_75t_SL} *]]
 set slvt_share [expr {100.0 * $slvt / $cells}]
 set count [open $out_dir/cell_count.txt w]
 puts $count "entries [expr {$entries eq "" ? "default" : $entries}]"
+foreach parameter $parameters {
+    if {![string match ENTRIES=* $parameter]} {
+        puts $count "parameter $parameter"
+    }
+}
 puts $count "cells $cells"
 puts $count "flops $flops"
 puts $count "clock_gates $clock_gates"

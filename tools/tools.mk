@@ -19,7 +19,7 @@ include tools/scan.mk
 include tools/targets.mk
 include tools/views.mk
 
-.PHONY: equivalence floorplan place cts route final check-floorplan check-floorplan-bad check-final check-final-bad picture bumps ir ir-report views
+.PHONY: equivalence floorplan place cts route final eco-synth eco-rehearsal check-floorplan check-floorplan-bad check-final check-final-bad picture bumps ir ir-report views
 
 equivalence: eqcheck
 floorplan: pnr-floorplan
@@ -27,6 +27,8 @@ place: pnr-place
 cts: pnr-cts
 route: pnr-route
 final: pnr-eco
+eco-synth: synth-eco
+eco-rehearsal: pnr-rehearsal
 check-floorplan: pnr-check
 picture: pnr-picture
 bumps: pnr-bumps
