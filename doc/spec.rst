@@ -450,25 +450,25 @@ The 39 spare flops (see Spare cells) hang on the ungated root and are balanced w
 
    * - Quantity
      - Budget
-     - Layout of release 1.2, SS / FF (run final-07)
+     - Layout of release 1.3, SS / FF (run final-10)
    * - ``core_clk`` insertion delay
      - under 350 ps at SS
-     - 295.9 / 177.4 ps (median)
+     - 280.9 / 173.3 ps (median)
    * - Spread of the register arrivals, whole block
      - 40 ps
-     - 28.4 / 23.6 ps
+     - 26.7 / 23.8 ps
    * - Spread within a region
      - 30 ps
-     - 6.8 to 22.7 / 7.8 to 20.1 ps
+     - 10.6 to 23.4 / 6.0 to 19.0 ps
    * - Port registers from the mean arrival
      - 30 ps (sign-off's bound)
-     - 17.6 / 13.6 ps (sign-off: 16.2 ps at SS)
+     - 12.1 / 10.9 ps (sign-off: 13.2 ps at SS)
    * - SRAM clocks
      - 60 ps ahead of the earliest register that drives the SRAM, and at most 110 ps ahead of the latest read register
-     - 214 to 236 / 134 to 147 ps, against registers from 288 / 169 ps
+     - 204 to 241 / 129 to 156 ps, against registers from 272 / 165 ps
    * - ``reg_clk`` insertion delay and spread
      - 150 ps, 20 ps
-     - 99.4 / 61.2 ps, 6.0 / 4.6 ps
+     - 97.7 / 59.6 ps, 5.6 / 5.7 ps
 
 The SRAM clock pins are taken off the clock net before the tree is built, since the builder would put them on a tree of their own, clocked well ahead of the registers.
 Once the tree stands, each SRAM gets a branch of two buffers: one beside a tree net whose arrival is chosen for the SRAM's aim, and one at the SRAM's clock pin.
