@@ -339,3 +339,23 @@ Every figure that rests on the SRAMs' typical-only Liberty is an estimate.
      - 0 (98 of 490 windows, none on the ECO's wires)
      - unchanged (0 added, moved or resized in the layout)
      - unchanged
+   * - `final-10 <final-10.rst>`_
+     - 36db407
+     - release 1.3, whole sign-off from a clean clone (PASS, lock with 41 files, rebuilt, 16 of 16 faults)
+     - +141.7 (func SS, extracted)
+     - 0
+     - +13.0
+     - 0
+     - 0 (98 of 490 windows)
+     - 64,315 (63,644 + 671 spares)
+     - 9,548
+   * - `drc-03 <drc-03.rst>`_
+     - 36db407 (layout of trial D, equal to final-10's)
+     - DRC draws by seed on release 1.3's layout, seeds 1 to 10
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (271 of 490 windows)
+     - n/a
+     - n/a
