@@ -330,7 +330,7 @@ Every figure that rests on the SRAMs' typical-only Liberty is an estimate.
      - 63,943 (S0) to 66,931 (A); 64,315 (D)
      - n/a
    * - `eco-01 <eco-01.rst>`_
-     - 9bdb559
+     - c8e7cc0
      - metal-only ECO of revision 0x02 and the error summary on the final layout of 3e6f181, not released; sign-off of logic, timing, routing and decks (PARTIAL, 17 passed)
      - +52.9 (func SS, extracted)
      - 0
