@@ -131,7 +131,7 @@ Release 1.3 adds the items below, each with the run, check or fault that covers 
      - Sign-off's structure check, fault spare_input_untied, target check's spare count and farthest register (final-10)
    * - The revision must change in metal alone, while the testbench still reads 0x5750_4D01.
      - A kept tie cell and a partner of the other level for each revision bit.
-     - Testbench runs on the RTL and both netlists, rehearsal eco-01 (equivalence with the RTL at revision 0x02)
+     - Testbench runs on the RTL and both netlists, rehearsals eco-01 and eco-02 (equivalence with the RTL at revision 0x02)
    * - Spare flops must not join a scan chain or confuse the chain checks.
      - Scan stitching, restitching and the floorplan check pass over ``spare_*`` cells.
      - Scan shift of the routed netlist (SCAN PASS) and the floorplan check in final-10

@@ -412,7 +412,7 @@ Each revision bit is driven by a buffer whose input connects to one cell of a TI
 Software should read the revision to tell metal revisions apart, since the block identifier in bits 31 to 8 never changes.
 
 The base layers also hold 39 islands of spare cells (see the specification, Spare cells) for a late fix in metal.
-Such a fix runs as a stage of the flow on the released routed database (``make eco-rehearsal`` runs the rehearsal of run eco-01), moves and adds no cell, keeps the pins and the outline, and changes only M1 to M7 and their vias.
+Such a fix runs as a stage of the flow on the released routed database (``make eco-rehearsal`` runs the rehearsal of runs eco-01 and eco-02), moves and adds no cell, keeps the pins and the outline, and changes only M1 to M7 and their vias.
 It is signed off in a configuration of its own (signoff/wpm-eco.toml) whose frozen start is the released DEF.
 After such a change the chip receives a new GDS, netlist, SPEF and Liberty, while the LEF stays the same, since the abstract blocks M1 to M7 whole and the pins do not move.
 The released layout keeps revision 0x01, and the rehearsal's revision 0x02 is not released.

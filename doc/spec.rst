@@ -358,7 +358,7 @@ Register map
 
 The register port carries 32-bit registers at byte addresses 0x000 to 0x02C: the identifier, CTRL (enable), TIMEOUT, STATUS, the error and timeout logs and six counters (errors, timeouts, lines, beats, completions and drained responses).
 The identifier's low byte is the revision, 0x01 in release 1.3, which only the metal layers set (see Spare cells).
-The parameter ``STATUS_ERROR_SUMMARY`` of ``wpm_top`` makes STATUS bit 1 the OR of the two logs' valid bits. It is 0 in every release, and only the rehearsal of a metal-only ECO sets it (run eco-01).
+The parameter ``STATUS_ERROR_SUMMARY`` of ``wpm_top`` makes STATUS bit 1 the OR of the two logs' valid bits. It is 0 in every release, and only the rehearsal of a metal-only ECO sets it (runs eco-01 and eco-02).
 Every register but the handshake itself lies in the core domain.
 The interface specification gives each register's address, fields, access and reset value, and the handshake.
 
@@ -658,7 +658,7 @@ On the layout of release 1.3 they are 671 of 64,315 placed cells, 1.04%, with th
 The farthest register from the centre of its nearest island is 29.7 um away, measured along x and y (``u_sched.slot_index[54]``, run final-10).
 An ECO wire from there runs about 30 to 60 um on M2 to M7.
 At the platform's average signal wire of 32 ohm and 0.17 fF a micron, 60 um is 1.9 kOhm and 10 fF, about 10 ps of wire delay, which the setup margin of +141.7 ps at SS covers many times over.
-The rehearsal of a metal-only ECO on this layout measured the paths that it touched (run eco-01).
+In the rehearsal of a metal-only ECO, three spares with 47 um of wire spans to their loads cost the path that they joined 27.6 ps (run eco-01), and on this layout that path kept +369 ps of setup at SS and +67 ps of hold at FF (run eco-02).
 
 The revision byte of the ID register (see the interface specification, Registers) comes from eight tie pairs in the row above the register column's middle island.
 ``wpm_revision_bit`` keeps its boundary through synthesis, so each bit gets a tie cell of its own, which drives a buffer into the read mux.
