@@ -359,3 +359,23 @@ Every figure that rests on the SRAMs' typical-only Liberty is an estimate.
      - 0 (271 of 490 windows)
      - n/a
      - n/a
+   * - `release-1.3 <release-1.3.rst>`_
+     - 36db407
+     - release run with the release bars on final-10's build (PASS, 31 checks, 16 of 16 faults, record 20 of 20)
+     - +141.7 (func SS, extracted)
+     - 0
+     - +13.0
+     - 0
+     - 0 (98 of 490 windows)
+     - 64,315 (63,644 + 671 spares)
+     - 9,548
+   * - `eco-02 <eco-02.rst>`_
+     - 0645541
+     - metal-only ECO of revision 0x02 and the error summary on release 1.3's layout, not released; sign-off of logic, timing, routing and decks in two runs (the first killed for memory), all 17 checks passed
+     - sign-off's slack passed; touched path +369.0 (router, SS)
+     - 0
+     - touched path +67.4 (router, FF)
+     - n/a
+     - 0 (98 of 490 windows, none on the ECO's wires)
+     - unchanged (0 moved or resized in the layout)
+     - unchanged
