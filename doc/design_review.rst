@@ -57,7 +57,7 @@ The Cover column names the testbench runs (workload, latency, opcodes, errors, t
      - About 65 mW gives about 10 mA a bump. With M9 straps only under the bump columns and one feed point a bump, the static drop estimate is 2.7 to 3% against the 2.4% judged at the workload's power.
      - high
      - Full M8 and M9 meshes at their widest straps with both nets under every pad, feed points on every strap of the bump's net under the pad, wide M5 and M6 over the macros, and a drop budget per bump and per layer.
-     - Run ir-01 (estimate on the trial placement, 1.79% on VDD at 1.25 times its load), run final-03 (sign-off's check on the routed design fed at the bumps, 1.00% at the workload), run ir-02 (the routed grid at 1.25 times the workload, 1.43% on VDD), run ir-03 (1.48% on VDD at the fast corner) and fault bumps_west_half (sign-off's ir check fails when the east half's bumps are missing).
+     - Run ir-01 (estimate on the trial placement, 1.79% on VDD at 1.25 times its load), run final-03 (sign-off's check on the routed design fed at the bumps, 1.00% at the workload), run ir-02 (the routed grid at 1.25 times the workload, 1.43% on VDD), run ir-03 (1.48% on VDD at the fast corner), run ir-05 (release 1.3, 1.34% on VDD at the typical corner, 1.34% on VSS at the fast corner) and fault bumps_west_half (sign-off's ir check fails when the east half's bumps are missing).
    * - R9
      - SRAM input hold buffers, scan shift hold buffers and the clock tree turn a netlist of 50,000 cells into 57,000 to 60,000 placed cells.
      - medium

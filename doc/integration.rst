@@ -349,8 +349,8 @@ That is the corner at which sign-off judges power and drop and at which the spec
 The fast corner (0.77 V, 0 C) draws the most current, so the analysis is repeated there as a sensitivity, with the fast Liberty and the percentage of 0.77 V.
 The SRAMs have no fast view and keep their figures at both corners.
 
-On the routed database of release 1.2 (run final-07) the report reads as below (run ir-04).
-The workload drew 61.1 mW (23.4 mW in the cells and 37.7 mW in the SRAMs as counted, against 28.6 mW by their Liberty), so the analysis ran at 76.3 mW.
+On the routed database of release 1.3 (run final-10) the report reads as below (run ir-05).
+The workload drew 61.7 mW (24.0 mW in the cells and 37.7 mW in the SRAMs as counted, against 28.6 mW by their Liberty), so the analysis ran at 77.1 mW.
 
 .. list-table::
    :header-rows: 1
@@ -360,36 +360,37 @@ The workload drew 61.1 mW (23.4 mW in the cells and 37.7 mW in the SRAMs as coun
      - VDD
      - VSS
    * - Worst drop
-     - 11.54 mV (1.65%)
-     - 9.89 mV (1.41%)
+     - 9.38 mV (1.34%)
+     - 9.06 mV (1.29%)
    * - Where (um from the die's lower-left corner)
-     - (55.13, 76.95), slice 0's channel
-     - (54.70, 77.22), slice 0's channel
+     - (459.38, 11.61), the root buffer of slice 4's gated read-data clock, near the south-east corner
+     - (55.19, 84.24), the clock buffer of a slice 0 SRAM, in slice 0's channel
    * - Mean drop over the supply pins
-     - 1.93 mV
-     - 1.86 mV
+     - 1.96 mV
+     - 1.89 mV
    * - Bump feed and M9
-     - 1.64 mV
-     - 1.60 mV
+     - 2.63 mV
+     - 1.49 mV
    * - M8
-     - 0.43 mV
-     - 0.41 mV
+     - 0.13 mV
+     - 0.39 mV
    * - V5 to V7 stacks, M5 to M7
-     - 1.91 mV
-     - 1.63 mV
+     - 0.66 mV
+     - 1.10 mV
    * - V1 to V4, M1 to M4 and the followpins
-     - 7.56 mV
-     - 6.25 mV
+     - 5.95 mV
+     - 6.08 mV
 
-Both worst points lie in a channel near the ends of cell rows, where the followpins stop at a macro, and the channels hold the write slots, which switch at the line rate.
-In release 1.1 (run ir-02 on run final-03) the worst points were 1.43% and 1.33% in slice 3's channel.
-The mesh and the stacks take less than the specification's shares for them, and the followpins with their single-cut stacks take more than their share (3.0 mV at the workload's own power, 3.75 mV at this load), which the rest of the budget covers.
+The VDD point lies 36 um from its nearest VDD bump, since the bump in the die's south-east corner is a VSS bump, so the bump feed and M9 take a larger part of its drop than elsewhere.
+The VSS point lies in a channel near the ends of cell rows, where the followpins stop at a macro, and the channels hold the write slots, which switch at the line rate.
+In release 1.2 (run ir-04 on run final-07) the worst points were 1.65% on VDD and 1.41% on VSS, both in slice 0's channel; in release 1.1 (run ir-02 on run final-03) 1.43% and 1.33% in slice 3's channel.
+The mesh and the stacks take less than the specification's shares for them, and the followpins with their single-cut stacks take more than their share, which the rest of the budget covers.
 
 The power and the drop rest on the SRAMs' typical-only Liberty and the specification's SRAM figures, so they are estimates.
-At the fast corner the cells draw 30.0 mW, the workload 67.7 mW and the analysis runs at 84.7 mW (run ir-04).
-The worst drop is then 13.40 mV on VDD (1.74% of 0.77 V) and 11.46 mV on VSS (1.49%), at the same points, against the limit of 3% (23.1 mV).
-If the SRAMs' power rose with the square of the supply, the current and the drop would rise by a further 11% at most, to at most 1.93% on VDD.
-Sign-off's own analysis of the same layout, fed at the points above at the workload's own power, is given in run final-07.
+At the fast corner the cells draw 30.8 mW, the workload 68.5 mW and the analysis runs at 85.7 mW (run ir-05).
+The worst drop is then 10.15 mV on VDD (1.32% of 0.77 V) and 10.29 mV on VSS (1.34%), at the same points, against the limit of 3% (23.1 mV).
+If the SRAMs' power rose with the square of the supply, the current and the drop would rise by a further 12% at most (9.9 mW more in the SRAMs), to at most 1.50%.
+Sign-off's own analysis of the same layout, fed at the points above at the workload's own power, is given in run final-10.
 The trial placement's estimate of run ir-01 read 1.79% on VDD and 1.26% on VSS at 1.25 times its load.
 
 Placing two instances

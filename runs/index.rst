@@ -349,6 +349,16 @@ Every figure that rests on the SRAMs' typical-only Liberty is an estimate.
      - 0 (98 of 490 windows)
      - 64,315 (63,644 + 671 spares)
      - 9,548
+   * - `ir-05 <ir-05.rst>`_
+     - f1f99e5 (final-10's layout)
+     - static drop of release 1.3's routed grid at 1.25 times the workload, typical and fast corners
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 64,315
+     - n/a
    * - `drc-03 <drc-03.rst>`_
      - 36db407 (layout of trial D, equal to final-10's)
      - DRC draws by seed on release 1.3's layout, seeds 1 to 10
