@@ -361,12 +361,12 @@ Every figure that rests on the SRAMs' typical-only Liberty is an estimate.
      - n/a
    * - `drc-03 <drc-03.rst>`_
      - 36db407 (layout of trial D, equal to final-10's)
-     - DRC draws by seed on release 1.3's layout, seeds 1 to 10
+     - DRC draws by seed on release 1.3's layout, seeds 1 to 34
      - n/a
      - n/a
      - n/a
      - n/a
-     - 0 (271 of 490 windows)
+     - 0 (364 of 490 windows)
      - n/a
      - n/a
    * - `release-1.3 <release-1.3.rst>`_
