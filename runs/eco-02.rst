@@ -84,7 +84,8 @@ The checks that had not run, with frozen again for its figures, then ran on thei
    SIGNOFF PARTIAL wpm-eco (not signed off): 6 passed; not run: lock, design, bench, ... (the rest)
 
 Together the two runs passed all 17 checks of the four groups, the same as eco-01, but no
-single run holds them all, and the killed run wrote no report. Frozen figures: cells_added
+single run held them all, and the killed run wrote no report. A third run, below, holds all
+17 checks in one report. Frozen figures: cells_added
 2, cells_removed 2, cells_resized 0, cells_moved 0, nets_rerouted 11, with 0 changes in
 ports, clock tree, base layers, pins, pin order, outline and the grid's layers V7 to M9. As
 in eco-01, the two added and two removed cells are the revision ties that changed roles.
@@ -92,7 +93,52 @@ equiv proved the routed netlist equal to the ECO's synthesized netlist, and rtl 
 the RTL copy with REVISION = 8'h02 and STATUS_ERROR_SUMMARY = 1. Sign-off's slack check passed
 at every corner and mode; its figures were lost with the killed run's report. The DRC
 deck's default 98 windows again held none of the ECO's wires, which lie in the two western
-columns of windows at about 49 um from the south edge.
+columns of windows at about 49 um from the south edge; the run below drew windows that do.
+
+One sign-off run of the four groups
+==================================
+
+At commit f1f99e5, with nothing else on the machine but the last DRC draw of run drc-03 for
+its first three minutes, the four groups ran again in one run on the same rehearsal folder,
+with the DRC seed whose windows on the release layout held the ECO's new wires (seed 5):
+``signoff run signoff/wpm-eco.toml --only logic,timing,routing,decks --seed 5 -j 6 --out
+/var/cache/wpm-eco2/signoff-eco4``. The files that it reads (sign-off's configurations,
+constraints, testbench, models, RTL and the ECO's parameters) are the same at f1f99e5 as at
+0645541. It took 33 min 45 s, and its own process held at most 9.4 GB:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 63 s
+   PASS  structure    7 of 7 items passed, 71 s
+   PASS  crossings    7 of 7 items passed, 184 s
+   PASS  frozen       10 of 10 items passed, 344 s
+   PASS  parasitics   3 of 3 items passed, 395 s
+   PASS  equiv        6 of 6 items passed, 396 s
+   PASS  electrical   13 of 13 items passed, 396 s
+   PASS  slack        36 of 36 items passed, 403 s
+   PASS  corners      11 of 11 items passed, 420 s
+   PASS  lvs          7 of 7 items passed, 537 s
+   PASS  rtl          6 of 6 items passed, 608 s
+   PASS  routing      6 of 6 items passed, 1024 s
+   PASS  exceptions   3 of 3 items passed, 1958 s
+   PASS  constrained  19 of 19 items passed, 1958 s
+   PASS  clocks       16 of 16 items passed, 1958 s
+   PASS  sdc          21 of 21 items passed, 1960 s
+   PASS  drc          3 of 3 items passed, 2018 s
+   SIGNOFF PARTIAL wpm-eco (not signed off): 17 passed; not run: lock, design, bench, coverage, mutants, gatesim, placement, macros, grid, antenna, power, ir, rebuilt, levels, goals, faults, record
+
+From its report: cells_added 2, cells_removed 2, cells_resized 0, cells_moved 0,
+nets_rerouted 11; router_violations 0, drc_violations 0 (62,134 markers in the rules that
+stock blocks break too, not judged); setup slack +141.7 ps at SS and hold slack +13.0 ps at
+FF in both modes, equal to release 1.3's (run final-10), since the ECO's paths, at +369.0 ps
+and +67.4 ps, are not the worst; clock skew 20.4 ps and port skew 13.2 ps. Its 98 DRC
+windows include columns 0 and 1 of row 5 of the die's grid of windows (rows counted from the
+south), which hold every new wire of the ECO (the nets eco_status_error_summary,
+eco_status_read, eco_status_read_n, the two spare tie nets and the two revision nets, read
+from the rehearsal's DEF) and parts of the four rerouted nets of the function, whose other
+parts lie in windows (1,2), (0,3), (1,3), (0,4), (1,4), (2,4) and (5,4), as (column, row);
+of those the run drew (1,2) alone. A draw with seed 5 on
+its own (``--only drc --seed 5 -j 3``) had passed on the same windows before, in 32 minutes.
 
 Not checked
 ===========

@@ -381,11 +381,11 @@ Every figure that rests on the SRAMs' typical-only Liberty is an estimate.
      - 9,548
    * - `eco-02 <eco-02.rst>`_
      - 0645541
-     - metal-only ECO of revision 0x02 and the error summary on release 1.3's layout, not released; sign-off of logic, timing, routing and decks in two runs (the first killed for memory), all 17 checks passed
-     - sign-off's slack passed; touched path +369.0 (router, SS)
+     - metal-only ECO of revision 0x02 and the error summary on release 1.3's layout, not released; sign-off of logic, timing, routing and decks: two runs killed for memory, then all 17 checks passed in one run at f1f99e5
+     - +141.7 (sign-off); touched path +369.0 (router, SS)
      - 0
-     - touched path +67.4 (router, FF)
+     - +13.0 (sign-off); touched path +67.4 (router, FF)
      - n/a
-     - 0 (98 of 490 windows, none on the ECO's wires)
+     - 0 (98 of 490 windows, seed 5, holding the ECO's new wires)
      - unchanged (0 moved or resized in the layout)
      - unchanged
