@@ -1,6 +1,6 @@
-=====================================================================
+=======================================================================
 eco-02: metal-only rehearsal on the layout of release 1.3, not released
-=====================================================================
+=======================================================================
 
 Run eco-01 rehearsed the metal-only ECO on the layout of commit 3e6f181, trial S0 of run
 setup-02, which is not the released layout. This run makes the same rehearsal on the layout
@@ -96,7 +96,7 @@ deck's default 98 windows again held none of the ECO's wires, which lie in the t
 columns of windows at about 49 um from the south edge; the run below drew windows that do.
 
 One sign-off run of the four groups
-==================================
+===================================
 
 At commit f1f99e5, with nothing else on the machine but the last DRC draw of run drc-03 for
 its first three minutes, the four groups ran again in one run on the same rehearsal folder,
