@@ -304,6 +304,8 @@ Timeouts
 
 The register TIMEOUT gives a tick period T in core cycles, and T = 0 stops aging.
 On each tick the age of every active entry increments and saturates at 3.
+A free entry skips a tick if, in any cycle of the tick period that the tick ends, the line at the head of the write port waits for completion queue room.
+While it waits, that line, the line behind it in the skid buffer and every line held off by ``wr_ready`` are kept from their entries by the block itself, so the early events that wait for them do not age.
 A sweep visits one entry a cycle, from index 0 to ``ENTRIES`` − 1 and round again.
 When it finds an entry with age 3 and timed_out clear, it acts as follows.
 
@@ -312,6 +314,7 @@ When it finds an entry with age 3 and timed_out clear, it acts as follows.
 
 An entry times out between 2T and 3T + ``ENTRIES`` cycles after its first event unless it completes first.
 The lower bound is two full tick periods after an event just before a tick, and the upper bound is three periods plus one sweep.
+Each tick that a free entry skips before its age reaches 3 adds T to both bounds.
 At the reset value T = 4096 and ``ENTRIES`` = 384 that is 8,192 to 12,672 cycles.
 A write to TIMEOUT restarts the tick counter with the new period.
 TIMEOUT should be written only while no entry is active, because the bounds above assume one period over an entry's life.

@@ -289,6 +289,7 @@ module wpm_top #(
     .scan_en           (scan_en),
     .timeout_period    (timeout_period),
     .timeout_restart   (timeout_restart),
+    .write_held        (write_want & ~completion_room),
     .alloc_hit         (alloc_hit),
     .alloc_row         (alloc_row),
     .alloc_col         (alloc_col),

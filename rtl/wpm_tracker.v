@@ -7,6 +7,7 @@ module wpm_tracker #(
   input  wire                  scan_en,
   input  wire [23:0]           timeout_period,
   input  wire                  timeout_restart,
+  input  wire                  write_held,
 
   // allocate port
   input  wire [GROUPS-1:0]     alloc_hit,
@@ -117,11 +118,22 @@ module wpm_tracker #(
     end
   end
 
+  // A free entry skips a tick if the write port held its head line for completion queue room in
+  // any cycle of the period, because that line or one behind it may be the one its early events wait for.
+  reg               held_in_period;
+  reg  [GROUPS-1:0] free_tick;
+
+  wire held_now = held_in_period | write_held;
+
   always @(posedge clk) begin
     if (reset) begin
-      tick <= {GROUPS{1'b0}};
+      tick           <= {GROUPS{1'b0}};
+      free_tick      <= {GROUPS{1'b0}};
+      held_in_period <= 1'b0;
     end else begin
-      tick <= {GROUPS{tick_due}};
+      tick           <= {GROUPS{tick_due}};
+      free_tick      <= {GROUPS{tick_due & ~held_now}};
+      held_in_period <= held_now & ~tick_load;
     end
   end
 
@@ -276,7 +288,7 @@ module wpm_tracker #(
           snooped   <= snooped | snoop_take;
           poison    <= poison_b;
           err       <= err_b;
-          if (tick[G] & active & (age != 2'd3)) begin
+          if ((allocated ? tick[G] : free_tick[G]) & active & (age != 2'd3)) begin
             age <= age + 2'd1;
           end
           timed_out <= timed_out | sweep_mark;
