@@ -90,6 +90,8 @@ Inside the block every crossing between them goes through a two-flop synchronize
 The setup uncertainty is 3% of each period and the hold uncertainty 10 ps.
 
 Both resets are active low and asynchronous at the pins, and each is synchronized by two flops in every domain that it resets.
+Each reset pin must be held low for at least three cycles of every clock that it resets, with those clocks running (``rst_n`` three ``clk`` cycles, ``reg_rst_n`` three ``reg_clk`` and three ``clk`` cycles).
+``reg_clk`` must run while ``reg_rst_n`` is low. At other times it may stop, and an access then waits for it.
 The path from each reset pin is bounded at 1.0 ns and has no hold check.
 
 .. list-table::
@@ -108,7 +110,7 @@ After ``rst_n`` rises, ``h2d_ready`` and ``snp_ready`` rise at the third rising 
 The host may still answer requests that were outstanding before the reset, and while draining the block answers each pull among them with a bogus, poisoned beat of zeros and discards the other responses.
 Software must complete the following steps after every core reset, before the write-back engine can send new requests.
 
-1. Wait until the host has answered every request that was outstanding at the reset. DRAIN_COUNT (0x02C) counts the responses drained.
+1. Wait until the host has answered, and the coherence engine has reported, every request that was outstanding at the reset. DRAIN_COUNT (0x02C) counts only the responses accepted after the reset, so the system must tell software which are still owed.
 2. Write TIMEOUT (0x008) if a tick period other than the reset value of 4,096 cycles is wanted.
 3. Write 1 to CTRL (0x004). ``wr_ready`` then rises and the block runs normally.
 
@@ -120,7 +122,7 @@ Port budgets
 The block assumes the specification's I/O budgets below.
 A budget is the delay outside the block, counted from the mean clock arrival at the block's registers, and the minimum is 0 for hold.
 Every input pin reaches its port register through the port buffer and at most a few gates, and every output pin is driven by a flop through its port buffer, so the port registers are the first and last flops of every path through a pin.
-The ``d2h_*`` and ``cmp_*`` payloads are the one exception, with a 2:1 mux between the flops and the buffers whose select is also a flop.
+The ``d2h_*`` and ``cmp_*`` outputs, ``d2h_valid`` and ``cmp_valid`` included, are the exceptions, with a 4:1 AND-OR mux for ``d2h_*`` and a 2:1 mux for ``cmp_*`` between the flops and the buffers, each with a flop as its select.
 Inputs are assumed to be driven by BUFx4_ASAP7_75t_L, and every output drives 5 fF.
 
 .. list-table::
@@ -435,5 +437,7 @@ Protocol rules for the system
 The block relies on the following rules, which the write-back engine and the coherence engine must keep.
 
 * A snoop report must transfer on ``snp_*`` before the next request on its index completes. The generation bit tells only one reuse apart, so a later report is taken as an early report for the request after next and can turn its clean line bogus.
+* A report of a request that was outstanding at a core reset must transfer before CTRL.ENABLE is set. One generation bit cannot tell it from an early report for a new request on its index.
+* The write-back engine hands in a request's line within 2T cycles (8,192 at the reset value of TIMEOUT) of the first H2D response or snoop report for that request, where T is the tick period in TIMEOUT. A tick period in which the head of the write port waited for completion queue room does not count, since it does not age free entries, and while T is 0 there is no bound. A later line can find its early responses cleared by the timeout sweep, and the request then never completes and keeps its index until a core reset.
 * The write-back engine may reuse an index only from the cycle after that index's completion has transferred on ``cmp_*``.
 * ``wr_gen`` toggles with every use of an index, and the first use of every index after a core reset has ``wr_gen`` = 0. ``snp_gen`` carries the generation of the request that the report is about.

@@ -15,12 +15,12 @@ Once the block raises ``d2h_valid`` or ``cmp_valid`` it holds it and the payload
 The environment need not hold a valid that it raised, and the block never relies on it.
 ``h2d_ready`` serves both lanes, so lane i transfers when ``h2d_valid[i]`` and ``h2d_ready`` are both high.
 
-Every ready output and every other control output is driven straight from a flop.
+Every ready output is driven straight from a flop.
 The write request and snoop report inputs land in two-entry skid buffers.
 The H2D inputs go into a single register stage that is loaded every cycle without an enable, and a header in it counts only if a registered copy of ``h2d_ready`` was high with it.
 This stage needs no second entry, because decode takes both lanes every cycle and never stalls.
 ``d2h_ready`` and ``cmp_ready`` reach flops alone, through at most two gates.
-The payloads of ``d2h_*`` come from flops through a 4:1 AND-OR mux whose one-hot select is a flop, and those of ``cmp_*`` through one 2:1 mux whose select is a flop.
+``d2h_valid`` and the ``d2h_*`` payload come from flops through a 4:1 AND-OR mux whose one-hot select is a flop, and ``cmp_valid`` and the ``cmp_*`` payload through one 2:1 mux whose select is a flop.
 No port accepts a transfer while the logic behind it is in reset.
 
 Timing budgets
@@ -399,21 +399,21 @@ Clocks, resets and scan
      - asynchronous
      -
      - 1.0 ns bound
-     - Core reset, active low, synchronized by two ``core_clk`` flops
+     - Core reset, active low, synchronized by two ``core_clk`` flops. It must be held low for at least three ``clk`` cycles with ``clk`` running. Issued beats that have not transferred on D2H are lost, including those whose completion has already transferred.
    * - ``reg_clk``
      - in
      - 1
      - ``reg_clk``
      -
      -
-     - 4.0 ns in ``func`` and 10 ns in ``shift``, asynchronous to ``clk``
+     - 4.0 ns in ``func`` and 10 ns in ``shift``, asynchronous to ``clk``. It must run while ``reg_rst_n`` is low. At other times it may stop, and an access then waits for it.
    * - ``reg_rst_n``
      - in
      - 1
      - asynchronous
      -
      - 1.0 ns bound
-     - Register reset, active low, synchronized by two ``reg_clk`` flops and by two ``core_clk`` flops for the core half of the handshake
+     - Register reset, active low, synchronized by two ``reg_clk`` flops and by two ``core_clk`` flops for the core half of the handshake. It must be held low for at least three ``reg_clk`` and three ``clk`` cycles with both clocks running.
    * - ``scan_en``
      - in
      - 1
@@ -508,7 +508,6 @@ Registers
 =========
 
 Every register is 32 bits wide and lies in the core domain.
-Unmapped addresses read 0 and ignore writes.
 A core reset sets the reset values below, and a register reset changes none of them.
 
 .. list-table::
@@ -529,7 +528,7 @@ A core reset sets the reset values below, and a register reset changes none of t
      - CTRL
      - write 1 to set
      - 0
-     - [0] ENABLE. Writing 1 sets it, writing 0 does nothing, and only a core reset clears it.
+     - [0] ENABLE. Writing 1 sets it, writing 0 does nothing, and only a core reset clears it. Bits [31:1] read 0.
    * - 0x008
      - TIMEOUT
      - read and write
@@ -544,7 +543,7 @@ A core reset sets the reset values below, and a register reset changes none of t
      - ERR_LOG
      - read only, write 1 to clear
      - 0
-     - [31] valid, [30] overflow, [29:28] cause (0 opcode, 1 CQID range, 2 repeat, 3 index range), [27] lane, [26:23] opcode, [11:0] CQID. Cause 3 is a snoop report or a write whose index is at or above ``ENTRIES``, with [27] 0 for a report and 1 for a write, [26:23] 0 and the index in [11:0]. The first error is kept and later ones set overflow. Writing 1 to bit 31 clears the whole register.
+     - [31] valid, [30] overflow, [29:28] cause (0 opcode, 1 CQID range, 2 repeat, 3 index range), [27] lane, [26:23] opcode, [11:0] CQID. An unknown opcode is logged as cause 0 whatever its CQID. Cause 3 is a snoop report or a write whose index is at or above ``ENTRIES``, with [27] 0 for a report and 1 for a write, [26:23] 0 and the index in [11:0]. The first error is kept and later ones set overflow. Writing 1 to bit 31 clears the whole register.
    * - 0x014
      - ERR_COUNT
      - read only, any write clears
@@ -581,9 +580,14 @@ A core reset sets the reset values below, and a register reset changes none of t
      - 0
      - Responses answered or discarded while ENABLE is 0, protocol errors not included
 
+Only the word addresses in the table are mapped.
+Any other address, one with ``reg_addr[1:0]`` not 0 included, reads 0 and ignores writes.
+
 Every counter is 32 bits wide and wraps.
 The low byte carries into the upper bytes one cycle later, so a read returns exactly the value that the counter held one core cycle before the read is performed, and no count is lost.
-Where several errors arrive in one cycle, ERR_LOG takes the first in the order lane 0, lane 1, snoop report, write, and the others set overflow.
+Where the transfers of one cycle give several errors, ERR_LOG takes the first in the order lane 0, lane 1, snoop report, write, and the others set overflow.
+A write's index range error is taken when the write leaves the write skid buffer.
+That is later than its transfer when the write ahead of it waits for its bank or for completion queue room, and the error is then ordered with those of a later transfer cycle.
 
 Requests that meet
 ==================

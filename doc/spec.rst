@@ -4,7 +4,7 @@ Douzaine-WPM specification
 
 Douzaine-WPM is the write-pull and completion matcher of a CXL Type-2 accelerator.
 The write-back engine passes in D2H write requests that it has already issued to the host, each as a tracker index with a 64-byte line, 64 byte enables and a poison bit.
-The block stores the line, matches every H2D response to the entry that its CQID names, sends the line on the D2H data channel when the host pulls it, and returns one completion for each request once it has every response it needs and its data has left.
+The block stores the line, matches every H2D response to the entry that its CQID names, sends the line on the D2H data channel when the host pulls it, and returns one completion for each request once it has every response it needs and its beat is committed.
 The accelerator carries two copies, one for each x16 CXL port.
 
 The block is implemented flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with ten SRAM macros.
@@ -123,6 +123,9 @@ GO_ERR_WritePull and a GO in the Error state still send the data and give an ERR
 
 A response is applied whether the entry is allocated or free.
 A free entry records early responses in its bits, and the allocation merges them, so a response that arrives before, in or after the allocation cycle gives the same final state.
+The system guarantees that the write-back engine hands in a request's line within 2T cycles (8,192 at the reset value of TIMEOUT) of the first H2D response or snoop report for that request, where T is the tick period in TIMEOUT.
+A tick period in which the head of the write port waited for completion queue room does not count, since it does not age free entries, and while T is 0 the line may come at any time.
+A later line can find its early responses cleared by the timeout sweep (see Timeouts), and the request then never completes and keeps its index until a core reset.
 
 A response is a protocol error when its opcode is none of the seven, when its CQID is at or above ``ENTRIES`` (range), or when it would set a bit that is already set (repeat).
 The repeat cases are a GO-carrying response with go set, a pull-carrying response with pulled or dropped set, GO_WritePull_Drop with pulled set, and ExtCmp with ext_done set.
@@ -148,6 +151,7 @@ The two slots serve the registered ``wr_ready``: a line accepted while the head 
 The write data register of release 1.1 served only the distance from the slots to the SRAMs, which the slots now cover by sitting in the slices' channels.
 A write whose ``wr_index`` is at or above ``ENTRIES`` is accepted and leaves the skid buffer without a bank grant.
 Nothing is stored or allocated, and the write is logged and counted as an index range error.
+The error is taken when the write leaves the skid buffer, which is later than its transfer when the write ahead of it waits for its bank or for completion queue room.
 
 Pull table
 ==========
@@ -161,7 +165,8 @@ The tracker update passes each new pull to a two-entry push stage, which enters 
 A pull in the push stage can already be issued, as the youngest pull.
 
 The table accepts two pushes a cycle and takes ``h2d_ready`` low before it can overflow.
-``h2d_ready`` is high in a cycle only if the table held at most 22 pulls in the cycle before while ``h2d_ready`` was high, or at most 24 while it was low.
+Outside reset and the first cycle after it, ``h2d_ready`` is high in a cycle exactly when, in the cycle before, the table held at most 22 pulls while ``h2d_ready`` was high, or at most 24 while it was low, and the completion queue was within its figure for ``h2d_ready`` (see Completion).
+An issued or removed pull counts in the table's occupancy (and in STATUS [13:8]) until the end of the cycle after its issue or removal.
 Up to 8 pulls can still reach the table after that check (two each in the H2D input register, the decode register and the push stage, and two that transfer in the next cycle), and 2 more when ``h2d_ready`` is high in the cycle of the check, so 32 places are enough.
 
 Bank arbitration
@@ -233,10 +238,11 @@ A completion can be returned before the entry's beat has left the D2H port, beca
 The write-back engine can reuse an index from the cycle after its completion transfers.
 
 The completion queue has 32 places and a two-entry output stage, and its occupancy counts both.
+A completion counts in the occupancy (and in STATUS [21:16]) until the end of the cycle after it transfers.
 It takes up to four pushes and one pop a cycle and never overflows.
 A completion found by a lane is written into the queue four cycles after its response transferred, and one found by the pull port or the allocate port three cycles after the pull's issue or the write's grant.
 Up to 20 completions can therefore still arrive after a check of the occupancy passes, or 22 when ``h2d_ready`` is high in the cycle of the check.
-Each action below takes place in a cycle only if the occupancy in the cycle before was at most the figure given for the ``h2d_ready`` of that cycle.
+Each action below takes place in a cycle only if the occupancy in the cycle before was at most the figure given for the ``h2d_ready`` of the cycle before.
 
 .. list-table::
    :header-rows: 1
@@ -298,6 +304,8 @@ A report that reaches the entry in its allocation cycle is judged against the en
 A report must reach the block before the next request on its index completes, because one generation bit tells only one reuse apart.
 A later report for generation g would find the entry free with the other generation and be taken as an early report for the request after next.
 The coherence engine guarantees this bound, and the testbench sends no later report.
+A report of a request that was outstanding at a core reset must transfer before CTRL.ENABLE is set.
+One generation bit cannot tell such a report from an early report for a new request on its index, whose clean line it would turn bogus.
 
 Timeouts
 ========
@@ -334,7 +342,7 @@ No port accepts a transfer while the logic behind it is in reset.
    * - Reset
      - Effect when it is applied alone
    * - ``rst_n``
-     - Clears the tracker, the pull table, both queues, the line buffer control and the counters, and returns the logs, CTRL and TIMEOUT to their reset values. ``wr_ready``, ``snp_ready``, ``h2d_ready``, ``d2h_valid`` and ``cmp_valid`` are low during the reset and in the first cycle after it. SRAM contents are kept, and the tracker shows no line stored. The register handshake is not affected, and an access that arrives during the reset is performed and acknowledged after the reset ends.
+     - Clears the tracker, the pull table, both queues, the line buffer control and the counters, and returns the logs, CTRL and TIMEOUT to their reset values. ``wr_ready``, ``snp_ready``, ``h2d_ready``, ``d2h_valid`` and ``cmp_valid`` are low during the reset and in the first cycle after it. SRAM contents are kept, and the tracker shows no line stored. Issued beats that have not transferred on D2H are lost, including those whose completion has already transferred. The register handshake is not affected, and an access that arrives during the reset is performed and acknowledged after the reset ends.
    * - ``reg_rst_n``
      - Returns both halves of the register handshake to idle, with ``reg_ack`` low and ``reg_rdata`` 0. Core state and traffic run on.
 
@@ -352,7 +360,8 @@ While ENABLE is 0 the block behaves as follows.
 * A protocol error is still logged and counted. It gives no beat and does not count in DRAIN_COUNT.
 * A snoop report for an index at or above ``ENTRIES`` is discarded without being logged or counted.
 
-Software sets ENABLE once the host has answered every request that was outstanding at the reset, which it can judge from DRAIN_COUNT, and only then can the write-back engine reuse indexes.
+Software sets ENABLE once the host has answered, and the coherence engine has reported, every request that was outstanding at the reset, and only then can the write-back engine reuse indexes.
+DRAIN_COUNT counts only the responses accepted after the reset, so software learns from the system which responses are still owed.
 Writing 0 to ENABLE does nothing, and only a core reset clears it.
 A pull pushed in drain mode keeps its drain flag when ENABLE is set while it waits.
 
