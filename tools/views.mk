@@ -8,7 +8,7 @@ VIEWS_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 
 # The committed copies under views/ come from this run. The line replaces the router's own first line,
 # and its list of libraries is dropped, so that rebuilt views equal the committed ones.
-VIEWS_RECORD = final-10
+VIEWS_RECORD = final-11
 views_hash := \#
 views_title = Written by make views (flow/views.tcl) from the routed layout, committed from run $(VIEWS_RECORD)
 define views_stamp
