@@ -2,7 +2,7 @@
 # names only the generic targets below.
 
 # every step from synthesis on reads the kit from the flow's installation
-KIT_FREE_GOALS := help bench mutants model
+KIT_FREE_GOALS := help bench bench-entries mutants model
 ifneq ($(filter-out $(KIT_FREE_GOALS),$(or $(MAKECMDGOALS),help)),)
 ifeq ($(strip $(FLOW_HOME)),)
 $(error FLOW_HOME is not set: export it as the flow's installation folder, which holds platforms/asap7)
@@ -18,6 +18,7 @@ include tools/netlist.mk
 include tools/scan.mk
 include tools/targets.mk
 include tools/views.mk
+include tools/bench.mk
 
 .PHONY: equivalence floorplan place cts route final eco-synth eco-rehearsal check-floorplan check-floorplan-bad check-final check-final-bad picture bumps ir ir-report views
 
