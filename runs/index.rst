@@ -389,3 +389,13 @@ Every figure that rests on the SRAMs' typical-only Liberty is an estimate.
      - 0 (98 of 490 windows, seed 5, holding the ECO's new wires)
      - unchanged (0 moved or resized in the layout)
      - unchanged
+   * - `gates-01 <gates-01.rst>`_
+     - 5a02e48
+     - testbench on the RTL at 512, 448 and 384 entries and on the synthesized netlists at 512 and 384, with the clock gate count of the built size (12 of 12 runs each, and 0 of 12 at 512 with the fixed count)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
