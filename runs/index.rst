@@ -389,3 +389,13 @@ Every figure that rests on the SRAMs' typical-only Liberty is an estimate.
      - 0 (98 of 490 windows, seed 5, holding the ECO's new wires)
      - unchanged (0 moved or resized in the layout)
      - unchanged
+   * - `bench-01 <bench-01.rst>`_
+     - 84ea3dc
+     - testbench case cmp_stall_early_responses and the model's free-entry timeout rule (PASS: lock, design, bench, coverage; mutants 30 of 30 and 20 of 20); fails on the RTL of 2a7e81e
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
