@@ -135,3 +135,19 @@ Release 1.3 adds the items below, each with the run, check or fault that covers 
    * - Spare flops must not join a scan chain or confuse the chain checks.
      - Scan stitching, restitching and the floorplan check pass over ``spare_*`` cells.
      - Scan shift of the routed netlist (SCAN PASS) and the floorplan check in final-10
+
+Release 1.4 adds the items below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 30 34
+
+   * - Item
+     - Fix
+     - Cover
+   * - With ``cmp_ready`` held low, the completion queue stops write grants, the skid buffer fills and ``wr_ready`` falls, while the host's GO_WritePull for the held lines lands on their free entries. After 2T to 3T + ``ENTRIES`` cycles the sweep cleared those entries and removed their pulls, so no beat was sent on their UQIDs and the requests never completed.
+     - A free entry skips a tick whose period saw the head of the write port wait for completion queue room. Allocated entries age as before.
+     - cmp_stall_early_responses.case, which fails on release 1.3's RTL (run bench-01)
+   * - The testbench's clock gate check expected a fixed 39 gates, so every run failed at its first falling edge on a build of 385 to 512 entries (40 or 41 gates), which the specification accepts.
+     - The model expects 33 gates plus one for each group of 64 entries, for the size in the define ``WPM_ENTRIES``, or the delivered 384 without it.
+     - ``make bench-entries`` in CI (12 runs at 512 entries), run gates-01 (448 and 384 entries, the synthesized netlists at 512 and 384, and designs with one gate too many and too few)
