@@ -17,7 +17,7 @@ Hand-off views
 ``make views`` writes the views below from the routed block in build/pnr (final.odb and the files beside it) into build/pnr/views/, and ``VIEWS_DIR`` moves them.
 Each view that is written rather than copied comes from a session of its own, and nothing in the step rebuilds the layout.
 A check then reads every view back and prints a figure for each (check/views.log).
-The figures that the views carry are those of run final-07, the layout of release 1.2 (releases 1.0 and 1.1 shared the layout of run final-03).
+The figures that the views carry are those of run final-11, the layout of release 1.4.
 
 The LEF abstract, the three Liberty models and the two SDC files are also committed under views/, each with a first line that names ``make views`` and the run it was committed from.
 Every whole sign-off compares them with the views just built, and fails if they differ (Liberty figures may differ by 1% or 0.5 ps).
@@ -161,7 +161,7 @@ Inputs are assumed to be driven by BUFx4_ASAP7_75t_L, and every output drives 5 
 Timing exceptions at the chip
 =============================
 
-The bounds on the crossings and on the reset pins given under Clocks and resets (``set_max_delay 1.0 -ignore_clock_latency`` with ``set_false_path -hold``) were met in the sign-off of run final-07.
+The bounds on the crossings and on the reset pins given under Clocks and resets (``set_max_delay 1.0 -ignore_clock_latency`` with ``set_false_path -hold``) were met in the sign-off of run final-11.
 A Liberty model has no arc for a path between two of the block's own registers, and no bound that ignores clock latency, so the models carry none of them.
 They give ``rst_n`` a setup check against ``clk``, and ``reg_rst_n`` setup checks against ``clk`` and ``reg_clk``, with no hold check on either.
 
@@ -351,8 +351,8 @@ That is the corner at which sign-off judges power and drop and at which the spec
 The fast corner (0.77 V, 0 C) draws the most current, so the analysis is repeated there as a sensitivity, with the fast Liberty and the percentage of 0.77 V.
 The SRAMs have no fast view and keep their figures at both corners.
 
-On the routed database of release 1.3 (run final-10) the report reads as below (run ir-05).
-The workload drew 61.7 mW (24.0 mW in the cells and 37.7 mW in the SRAMs as counted, against 28.6 mW by their Liberty), so the analysis ran at 77.1 mW.
+On the routed database of release 1.4 (run final-11) the report reads as below (run ir-06).
+The workload drew 61.5 mW (23.8 mW in the cells and 37.7 mW in the SRAMs as counted, against 28.6 mW by their Liberty), so the analysis ran at 76.9 mW.
 
 .. list-table::
    :header-rows: 1
@@ -362,37 +362,37 @@ The workload drew 61.7 mW (24.0 mW in the cells and 37.7 mW in the SRAMs as coun
      - VDD
      - VSS
    * - Worst drop
-     - 9.38 mV (1.34%)
-     - 9.06 mV (1.29%)
+     - 10.21 mV (1.46%)
+     - 8.99 mV (1.28%)
    * - Where (um from the die's lower-left corner)
-     - (459.38, 11.61), the root buffer of slice 4's gated read-data clock, near the south-east corner
-     - (55.19, 84.24), the clock buffer of a slice 0 SRAM, in slice 0's channel
+     - (459.05, 11.07), the root buffer of slice 4's gated read-data clock, near the south-east corner
+     - (55.19, 84.78), the clock buffer of a slice 0 SRAM, in slice 0's channel
    * - Mean drop over the supply pins
-     - 1.96 mV
-     - 1.89 mV
+     - 1.92 mV
+     - 1.84 mV
    * - Bump feed and M9
-     - 2.63 mV
-     - 1.49 mV
+     - 3.58 mV
+     - 1.48 mV
    * - M8
-     - 0.13 mV
+     - 0.08 mV
      - 0.39 mV
    * - V5 to V7 stacks, M5 to M7
-     - 0.66 mV
-     - 1.10 mV
+     - 0.34 mV
+     - 0.81 mV
    * - V1 to V4, M1 to M4 and the followpins
-     - 5.95 mV
-     - 6.08 mV
+     - 6.21 mV
+     - 6.31 mV
 
 The VDD point lies 36 um from its nearest VDD bump, since the bump in the die's south-east corner is a VSS bump, so the bump feed and M9 take a larger part of its drop than elsewhere.
 The VSS point lies in a channel near the ends of cell rows, where the followpins stop at a macro, and the channels hold the write slots, which switch at the line rate.
-In release 1.2 (run ir-04 on run final-07) the worst points were 1.65% on VDD and 1.41% on VSS, both in slice 0's channel; in release 1.1 (run ir-02 on run final-03) 1.43% and 1.33% in slice 3's channel.
+In release 1.3 (run ir-05 on run final-10) the worst points were the same, at 1.34% on VDD and 1.29% on VSS. In release 1.2 (run ir-04 on run final-07) they were 1.65% on VDD and 1.41% on VSS, both in slice 0's channel; in release 1.1 (run ir-02 on run final-03) 1.43% and 1.33% in slice 3's channel.
 The mesh and the stacks take less than the specification's shares for them, and the followpins with their single-cut stacks take more than their share, which the rest of the budget covers.
 
 The power and the drop rest on the SRAMs' typical-only Liberty and the specification's SRAM figures, so they are estimates.
-At the fast corner the cells draw 30.8 mW, the workload 68.5 mW and the analysis runs at 85.7 mW (run ir-05).
-The worst drop is then 10.15 mV on VDD (1.32% of 0.77 V) and 10.29 mV on VSS (1.34%), at the same points, against the limit of 3% (23.1 mV).
-If the SRAMs' power rose with the square of the supply, the current and the drop would rise by a further 12% at most (9.9 mW more in the SRAMs), to at most 1.50%.
-Sign-off's own analysis of the same layout, fed at the points above at the workload's own power, is given in run final-10.
+At the fast corner the cells draw 30.6 mW, the workload 68.3 mW and the analysis runs at 85.4 mW (run ir-06).
+The worst drop is then 11.21 mV on VDD (1.46% of 0.77 V) and 10.10 mV on VSS (1.31%), at the same points, against the limit of 3% (23.1 mV).
+If the SRAMs' power rose with the square of the supply, the current and the drop would rise by a further 12% at most (9.9 mW more in the SRAMs), to at most 1.64%.
+Sign-off's own analysis of the same layout, fed at the points above at the workload's own power, is given in run final-11.
 The trial placement's estimate of run ir-01 read 1.79% on VDD and 1.26% on VSS at 1.25 times its load.
 
 Placing two instances
@@ -410,17 +410,17 @@ The accelerator places two instances, one for each x16 CXL port, and each must r
 Revision and metal-only changes
 ===============================
 
-The ID register reads 0x5750_4D01, whose low byte is the revision, 0x01 in release 1.3.
+The ID register reads 0x5750_4D01, whose low byte is the revision, 0x01 in releases 1.3 and 1.4.
 Each revision bit is driven by a buffer whose input connects to one cell of a TIEHI and TIELO pair in the register column, so a metal-only revision of the block can set any revision without a change to the base layers.
 Software should read the revision to tell metal revisions apart, since the block identifier in bits 31 to 8 never changes.
 
 The base layers also hold 39 islands of spare cells (see the specification, Spare cells) for a late fix in metal.
-Such a fix runs as a stage of the flow on the released routed database (``make eco-rehearsal`` runs the rehearsal of runs eco-01 and eco-02), moves and adds no cell, keeps the pins and the outline, and changes only M1 to M7 and their vias.
+Such a fix runs as a stage of the flow on the released routed database (``make eco-rehearsal`` runs the rehearsal of runs eco-01 and eco-02, on release 1.3's layout), moves and adds no cell, keeps the pins and the outline, and changes only M1 to M7 and their vias.
 It is signed off in a configuration of its own (signoff/wpm-eco.toml) whose frozen start is the released DEF.
 After such a change the chip receives a new GDS, netlist, SPEF and Liberty, while the LEF stays the same, since the abstract blocks M1 to M7 whole and the pins do not move.
 The released layout keeps revision 0x01, and the rehearsal's revision 0x02 is not released.
 
-Release 1.3 is a base-layer release: its pins keep their edges and ranges but not their positions within them, so the LEF of release 1.2 does not fit it, and the chip's routes to the block must be redone from the new LEF.
+Releases 1.3 and 1.4 are base-layer releases: their pins keep their edges and ranges but not their positions within them, so the LEF of an earlier release does not fit, and the chip's routes to the block must be redone from the new LEF.
 
 Scan
 ====

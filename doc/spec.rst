@@ -369,7 +369,7 @@ Register map
 ============
 
 The register port carries 32-bit registers at byte addresses 0x000 to 0x02C: the identifier, CTRL (enable), TIMEOUT, STATUS, the error and timeout logs and six counters (errors, timeouts, lines, beats, completions and drained responses).
-The identifier's low byte is the revision, 0x01 in release 1.3, which only the metal layers set (see Spare cells).
+The identifier's low byte is the revision, 0x01 in releases 1.3 and 1.4, which only the metal layers set (see Spare cells).
 The parameter ``STATUS_ERROR_SUMMARY`` of ``wpm_top`` makes STATUS bit 1 the OR of the two logs' valid bits. It is 0 in every release, and only the rehearsal of a metal-only ECO sets it (runs eco-01 and eco-02).
 Every register but the handshake itself lies in the core domain.
 The interface specification gives each register's address, fields, access and reset value, and the handshake.
@@ -462,25 +462,25 @@ The 39 spare flops (see Spare cells) hang on the ungated root and are balanced w
 
    * - Quantity
      - Budget
-     - Layout of release 1.3, SS / FF (run final-10)
+     - Layout of release 1.4, SS / FF (run final-11)
    * - ``core_clk`` insertion delay
      - under 350 ps at SS
-     - 280.9 / 173.3 ps (median)
+     - 276.7 / 167.0 ps (median)
    * - Spread of the register arrivals, whole block
      - 40 ps
-     - 26.7 / 23.8 ps
+     - 28.6 / 35.6 ps
    * - Spread within a region
      - 30 ps
-     - 10.6 to 23.4 / 6.0 to 19.0 ps
+     - 11.2 to 26.1 / 10.1 to 23.3 ps
    * - Port registers from the mean arrival
      - 30 ps (sign-off's bound)
-     - 12.1 / 10.9 ps (sign-off: 13.2 ps at SS)
+     - 11.1 / 10.4 ps (sign-off: 14.8 ps at SS)
    * - SRAM clocks
      - 60 ps ahead of the earliest register that drives the SRAM, and at most 110 ps ahead of the latest read register
-     - 204 to 241 / 129 to 156 ps, against registers from 272 / 165 ps
+     - 198 to 227 / 120 to 146 ps, against registers from 269 / 154 ps
    * - ``reg_clk`` insertion delay and spread
      - 150 ps, 20 ps
-     - 97.7 / 59.6 ps, 5.6 / 5.7 ps
+     - 96.8 / 59.6 ps, 5.0 / 4.3 ps
 
 The SRAM clock pins are taken off the clock net before the tree is built, since the builder would put them on a tree of their own, clocked well ahead of the registers.
 Once the tree stands, each SRAM gets a branch of two buffers: one beside a tree net whose arrival is chosen for the SRAM's aim, and one at the SRAM's clock pin.
@@ -665,12 +665,12 @@ The 39 spare flops cost 39 sinks of the 12,650 on the tree, and they are in no s
 The spares are inserted by the layout and not written in the RTL.
 They serve no function, so the RTL, the testbench and the equivalence keep to the function, and sign-off's equivalence, rtl and structure checks pass with the spares in the final netlist and need no entry (run setup-02, trial S0): each spare input is driven by a tie and no spare output is read.
 The target check and the cell census count the spares on a line of their own (``spare_*``).
-On the layout of release 1.3 they are 671 of 64,315 placed cells, 1.04%, with the eight revision partners below (run final-10).
+On the layout of release 1.4 they are 671 of 64,893 placed cells, 1.03%, with the eight revision partners below (run final-11).
 
-The farthest register from the centre of its nearest island is 29.7 um away, measured along x and y (``u_sched.slot_index[54]``, run final-10).
+The farthest register from the centre of its nearest island is 30.0 um away, measured along x and y (``u_tracker.sweep_row[40]``, run final-11).
 An ECO wire from there runs about 30 to 60 um on M2 to M7.
-At the platform's average signal wire of 32 ohm and 0.17 fF a micron, 60 um is 1.9 kOhm and 10 fF, about 10 ps of wire delay, which the setup margin of +141.7 ps at SS covers many times over.
-In the rehearsal of a metal-only ECO, three spares with 47 um of wire spans to their loads cost the path that they joined 27.6 ps (run eco-01), and on this layout that path kept +369 ps of setup at SS and +67 ps of hold at FF (run eco-02).
+At the platform's average signal wire of 32 ohm and 0.17 fF a micron, 60 um is 1.9 kOhm and 10 fF, about 10 ps of wire delay, which the setup margin of +119.8 ps at SS covers many times over.
+In the rehearsal of a metal-only ECO, three spares with 47 um of wire spans to their loads cost the path that they joined 27.6 ps (run eco-01), and on release 1.3's layout that path kept +369 ps of setup at SS and +67 ps of hold at FF (run eco-02).
 
 The revision byte of the ID register (see the interface specification, Registers) comes from eight tie pairs in the row above the register column's middle island.
 ``wpm_revision_bit`` keeps its boundary through synthesis, so each bit gets a tie cell of its own, which drives a buffer into the read mux.
@@ -681,7 +681,7 @@ Placed cell count
 =================
 
 The plan put the block at about 50,000 placed cells, from about 12,400 flops of which the tracker's 512 entries of 14 bits were 7,168.
-At ``ENTRIES`` = 384, the smallest size accepted, the RTL holds 12,686 registers, because the line data is staged seven times outside the SRAMs (two write slots, the read register and four queue entries) and the decoded responses are copied for each group of entries.
+At ``ENTRIES`` = 384, the smallest size accepted, the RTL holds 12,693 registers, because the line data is staged seven times outside the SRAMs (two write slots, the read register and four queue entries) and the decoded responses are copied for each group of entries.
 Every register is kept by name through synthesis, and the count below matches the netlist unit by unit.
 
 .. list-table::
@@ -750,6 +750,7 @@ Every register is kept by name through synthesis, and the count below matches th
      - 62,237
 
 Synthesized cells are counted on the netlist of run final-07 and placed cells on its routed database, each with the unit that it serves.
+The table counts the RTL of release 1.2. Release 1.4 adds seven tracker registers (the free entries' tick of each group and the flag of a period with a held write), which synthesis builds with 887 cells more than release 1.3 (57,228 against 56,341, run final-11), about 2.3 for each entry.
 Layout added 1,106 hold buffers, 406 clock buffers, 1,349 port buffers, the ``scan_en`` tree of 333 buffers and 3,225 repair buffers and inverters, and wrote 584 gates in place of 1,094 synthesized ones, so 56,328 synthesized cells became 62,237 placed.
 
 The tracker costs about 94 synthesized cells an entry: 14 flops and some 80 gates that decode the allocate, lane, pull, snoop and sweep selects, merge both lanes into the next state and feed 15 AND-OR reductions.
@@ -761,6 +762,8 @@ The function therefore needs about 56,000 cells before layout and about 62,000 p
 Release 1.3 keeps this RTL but for the revision's eight tie cells and buffers (56,341 synthesized cells).
 Its layout places 64,315 cells: the function takes 63,644 and the spare islands 671, counted apart (see Spare cells; run final-10).
 The function's 1,407 cells over release 1.2 are mostly hold buffers (1,924 against 1,106), of which the last hold repair's 17 ps margin adds about 490, and the repairs' 110 ps setup aim costs no cells that the trials could tell apart (run setup-02).
+Release 1.4 adds the free entries' tick (57,228 synthesized cells), and its layout places 64,893 cells: the function takes 64,222 and the spare islands 671 (run final-11).
+Its layout added 1,548 hold buffers and 3,629 repair buffers, against 1,924 and 3,747 in release 1.3.
 Runs cells-01 and cells-03 record each attempt to build it in fewer cells, and the tracker alone, at 37,406 placed cells, is three quarters of the planned 50,000.
 
 Power grid and bumps
