@@ -409,3 +409,43 @@ Every figure that rests on the SRAMs' typical-only Liberty is an estimate.
      - n/a
      - n/a
      - n/a
+   * - `final-11 <final-11.rst>`_
+     - 8b0e0c3
+     - release 1.4: new layout for the free-entry tick, whole sign-off from a clean clone (PASS, 30 checks, 16 of 16 faults)
+     - +119.8 (func SS, extracted)
+     - 0
+     - +15.9
+     - 0
+     - 0 (98 of 490 windows)
+     - 64,893 (64,222 + 671 spares)
+     - 9,570
+   * - `ir-06 <ir-06.rst>`_
+     - 13193db (layout equal to final-11's)
+     - IR report at 1.25 times the workload: 1.46% VDD, 1.28% VSS typical; 1.46%, 1.31% fast
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `release-1.4 <release-1.4.rst>`_
+     - 8b0e0c3
+     - release run with the release bars on final-11's build (PASS, 31 checks, 16 of 16 faults, record 20 of 20)
+     - +119.8 (func SS, extracted)
+     - 0
+     - +15.9
+     - 0
+     - 0 (98 of 490 windows)
+     - 64,893 (64,222 + 671 spares)
+     - 9,570
+   * - `drc-04 <drc-04.rst>`_
+     - 8b0e0c3
+     - DRC draws by seed on release 1.4's layout, seeds 1 to 3
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (206 of 490 windows)
+     - n/a
+     - n/a
