@@ -33,3 +33,31 @@ bench-entries:
 	done < $(BENCH_ENTRIES_DIR)/plusargs.txt; \
 	echo "bench at $(BENCH_ENTRIES) entries: $$((total - failed)) of $$total runs passed"; \
 	[ $$failed -eq 0 ]
+
+.PHONY: bench-turns
+
+# The bank turns check: the testbench plays the case bank_turns_one_bank beside a second top,
+# sim/wpm_bank_turns.sv, which reads the ports of wpm_top and judges each round of the case.
+# It runs outside sign-off, whose bench keeps its twelve runs and its locked case list. The run
+# passes only with the bench's own pass, every round judged and passed, and no error.
+BENCH_TURNS_DIR = $(BUILD)/bench_turns
+BENCH_TURNS_CASE = tests/cases/bank_turns_one_bank.case
+BENCH_TURNS_ROUNDS = 2
+BENCH_TURNS_SIM = poppy sim --x-initial 0 --timescale 1ns/1ps --cache $(BENCH_TURNS_DIR)/cache \
+  $(BENCH_ENTRIES_SOURCES) $(DFT_SRAM_MODELS) sim/wpm_bank_turns.sv \
+  --top wpm_tb --top wpm_bank_turns -G ROUNDS=$(BENCH_TURNS_ROUNDS)
+
+bench-turns:
+	@mkdir -p $(BENCH_TURNS_DIR)
+	@log=$(BENCH_TURNS_DIR)/run.log; \
+	$(BENCH_TURNS_SIM) +test=cases +case=$(BENCH_TURNS_CASE) +period_ns=$(BENCH_ENTRIES_PERIOD) > $$log 2>&1 < /dev/null; \
+	status=$$?; \
+	grep -E '^(bank turns|BENCH|ERROR)' $$log; \
+	passed=$$(grep -c '^bank turns: round [0-9]*, .*: pass$$' $$log); \
+	if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q -E 'BENCH FAIL|^ERROR' $$log && \
+	   [ "$$passed" -eq $(BENCH_TURNS_ROUNDS) ] && grep -qx 'bank turns: $(BENCH_TURNS_ROUNDS) of $(BENCH_TURNS_ROUNDS) rounds judged' $$log; then \
+	  echo "bench-turns: $$passed of $(BENCH_TURNS_ROUNDS) rounds passed"; \
+	else \
+	  echo "bench-turns: FAIL (exit $$status, $$passed of $(BENCH_TURNS_ROUNDS) rounds passed), see $$log"; \
+	  exit 1; \
+	fi

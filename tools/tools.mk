@@ -2,7 +2,7 @@
 # names only the generic targets below.
 
 # every step from synthesis on reads the kit from the flow's installation
-KIT_FREE_GOALS := help bench bench-entries mutants model
+KIT_FREE_GOALS := help bench bench-entries bench-turns mutants model
 ifneq ($(filter-out $(KIT_FREE_GOALS),$(or $(MAKECMDGOALS),help)),)
 ifeq ($(strip $(FLOW_HOME)),)
 $(error FLOW_HOME is not set: export it as the flow's installation folder, which holds platforms/asap7)
