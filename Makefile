@@ -10,6 +10,7 @@ include tools/tools.mk
 help:
 	@echo "make bench            testbench runs and coverage as sign-off makes them"
 	@echo "make bench-entries    testbench runs on the RTL at BENCH_ENTRIES tracker entries (512), outside sign-off"
+	@echo "make bench-turns      bank turns check: write and pulls in one bank take turns at the ports, outside sign-off"
 	@echo "make mutants          mutant runs of the testbench"
 	@echo "make model            protocol and pipeline models (outside CI)"
 	@echo "make synth            synthesis and cell count"

@@ -52,6 +52,12 @@ command = "signoff run signoff/wpm.toml --only bench,placement,goals --out build
 says = "fail bench_pull_latency_cycles: 8 (at most 7)"
 needs = ["build/pnr/final.def"]
 
+# the bank turns check runs outside sign-off's bench, whose case list is locked
+[[fault]]
+patch = "tests/faults/turn_flag_frozen_in_conflict.patch"
+command = "make bench-turns"
+says = "one side went two cycles in a row without a transfer"
+
 # layout faults, on a damaged copy of the built design
 [[fault]]
 patch = "tests/faults/bumps_west_half.patch"
