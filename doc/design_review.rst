@@ -151,3 +151,16 @@ Release 1.4 adds the items below.
    * - The testbench's clock gate check expected a fixed 39 gates, so every run failed at its first falling edge on a build of 385 to 512 entries (40 or 41 gates), which the specification accepts.
      - The model expects 33 gates plus one for each group of 64 entries, for the size in the define ``WPM_ENTRIES``, or the delivered 384 without it.
      - ``make bench-entries`` in CI (12 runs at 512 entries), run gates-01 (448 and 384 entries, the synthesized netlists at 512 and 384, and designs with one gate too many and too few)
+
+After release 1.4, the item below was added. It changes no RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 30 34
+
+   * - Item
+     - Fix
+     - Cover
+   * - A turn flag that flips only in cycles without a conflict lets one side win every conflict of a run, so a stream of bank-0 writes holds back the ready bank-0 pulls until it ends, or the pulls hold back the writes. Every test of CI passed with that fault: the stalls run's one-bank workload leaves gaps in which the flag flips.
+     - A test: the case bank_turns_one_bank sets a stream of 24 bank-0 writes against a backlog of 24 ready bank-0 pulls, in two rounds that start the stream one cycle apart, and a port check beside the testbench requires each side to transfer at least every other cycle.
+     - ``make bench-turns`` in CI, fault turn_flag_frozen_in_conflict (fails both rounds), run turns-01

@@ -177,6 +177,7 @@ A pull in the other bank and the write both proceed.
 The write and a pull conflict when the oldest ready pull that could issue is in ``b_w`` and no ready pull is in the other bank.
 On a conflict a one-bit turn flag picks the winner and flips, so the write and the pulls alternate and neither starves.
 Which of them wins the first conflict after a reset is free.
+While the two conflict in every cycle, as when a stream of writes meets a backlog of ready pulls in its bank, each wins every other cycle, so at the ports the line transfers on ``wr`` and the beat transfers on D2H each come every other cycle.
 
 D2H credits and output stage
 ============================

@@ -449,3 +449,13 @@ Every figure that rests on the SRAMs' typical-only Liberty is an estimate.
      - 0 (206 of 490 windows)
      - n/a
      - n/a
+   * - `turns-01 <turns-01.rst>`_
+     - ba5aff5
+     - bank turns check on the RTL (2 of 2 rounds pass); the fault turn_flag_frozen_in_conflict fails both rounds, and so do the two bad inputs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
