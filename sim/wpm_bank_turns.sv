@@ -1,20 +1,14 @@
 module wpm_bank_turns;
 
-  // The bank turns check, a second top beside the testbench for the case bank_turns_one_bank. It
-  // reads the ports of wpm_top as the testbench samples them. From the transfer of the line at
-  // STREAM_INDEX, the first of each write stream, it waits DELAY cycles and then records WINDOW
-  // cycles of line transfers on wr and beat transfers on d2h. The case keeps the write head and
-  // the oldest ready pull in bank 0 throughout, so the two conflict in every cycle, and the turn
-  // flag of the bank arbitration gives each of them every other cycle: neither side may go two
-  // cycles in a row without a transfer. Since the bank takes one access a cycle, the two sides
-  // together transfer at most WINDOW + SLACK times in the window: the ports can run ahead of the
-  // bank by the two lines of the write skid buffer and the five credited beats in flight. A round
-  // in which the case failed to make them conflict therefore fails too.
+  // a second top for the case bank_turns_one_bank, which keeps the write head and the oldest ready
+  // pull in bank 0, so they conflict in every cycle and must take turns at the ports
 
   parameter int STREAM_INDEX = 80;
   parameter int ROUNDS = 2;
   parameter int DELAY = 4;
   parameter int WINDOW = 16;
+
+  // the ports run ahead of the bank by the skid buffer's two lines and the five credited beats
   localparam int SLACK = 2 + 5;
 
   int    round = 0;
@@ -22,6 +16,7 @@ module wpm_bank_turns;
   string lines_seen;
   string beats_seen;
 
+  // ports as the testbench samples them
   always @(wpm_tb.tick_done) begin
     bit line;
     bit beat;
@@ -42,6 +37,7 @@ module wpm_bank_turns;
     end
   end
 
+  // more transfers than the bank gives means the case made no conflict
   function automatic void judge_round();
     bit starved = 0;
     int transfers = 0;

@@ -1,9 +1,4 @@
-"""Writes tests/cases/bank_turns_one_bank.case: a backlog of ready bank-0 pulls against a stream of
-bank-0 writes, in two rounds that start the stream one cycle apart.
-
-Two bad inputs for the bank turns check, written to a path of their own: --backlog-bank 1 puts the
-backlog in bank 1, so that the two sides do not conflict, and --no-backlog leaves the stream alone.
-"""
+"""Writes tests/cases/bank_turns_one_bank.case, or a bad input for the bank turns check."""
 
 import argparse
 
@@ -62,10 +57,10 @@ def case_lines(backlog_bank, backlog):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("path", nargs="?", default="tests/cases/bank_turns_one_bank.case")
-    parser.add_argument("--backlog-bank", type=int, choices=(0, 1), default=0)
-    parser.add_argument("--no-backlog", action="store_true")
+    parser.add_argument("--backlog-bank", type=int, choices=(0, 1), default=0, help="bank 1 makes no conflict")
+    parser.add_argument("--no-backlog", action="store_true", help="the write streams alone")
     args = parser.parse_args()
     with open(args.path, "w") as out:
         out.write("\n".join(case_lines(args.backlog_bank, not args.no_backlog)) + "\n")
