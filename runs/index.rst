@@ -459,3 +459,13 @@ Every figure that rests on the SRAMs' typical-only Liberty is an estimate.
      - n/a
      - n/a
      - n/a
+   * - `final-12 <final-12.rst>`_
+     - 4ee4a64
+     - whole sign-off from a clean clone with the bank turns fault (PASS, 31 checks, 17 of 17 faults, record 20 of 20); netlist and routed DEF equal to final-11's
+     - +119.8
+     - 0
+     - +15.9
+     - 0
+     - 0 (98 of 490 windows)
+     - 64,893 (64,222 + 671 spares)
+     - 9,570
